@@ -183,7 +183,7 @@ The 24-bit significand 1.F of a normal accumulator is rounded to ``SIG_W``
 bits, ties to even, on the 24 - ``SIG_W`` bits dropped. If the rounding
 carries out of ``SIG_W`` bits, the significand becomes 1.000...0 and the
 exponent grows by one. The unbiased accumulator exponent ``ea`` therefore
-lies between -126 and 128. ``SIG_W`` is a package constant, set to 16 (section
+lies between -126 and 128. ``SIG_W`` is a package constant, set to 20 (section
 10.4).
 
 5.4 Scale decode and product
@@ -419,11 +419,34 @@ every tile path.
 ---------
 
 Each level was estimated from the requirements at 23,000 instances for the
-tile and 13,000 for the top, about 197,000 in all. ``SIG_W`` is planned at 16
-and may lie between 12 and 20. It is set once from the first synthesis to
-bring the tile nearest 23,000 instances, and each bit moves the tile by only a
-few hundred instances. If the tile is still off at an end of the range, this
-section corrects the planned size. No logic is added to reach a size.
+tile and 13,000 for the top, about 197,000 in all. ``SIG_W`` may lie between
+12 and 20 and is set once from the first synthesis to bring the tile nearest
+23,000 instances. No logic is added to reach a size.
+
+The first synthesis of the tile is listed in the following table, counted on
+the synthesized netlist with the flow settings of the tile.
+
+======  ==========  =====  ==========
+SIG_W   Instances   Flops  Area (um2)
+======  ==========  =====  ==========
+12      15,725      2,046  1,999.0
+16      16,685      2,206  2,137.0
+20      18,080      2,366  2,310.9
+======  ==========  =====  ==========
+
+``SIG_W`` is therefore set to 20. Each bit adds about 294 instances, so the
+tile stays about 21% below the estimate at the end of the range. The planned
+size is corrected to about 18,100 instances for the synthesized tile and
+about 145,000 for the eight tiles. The top's own logic is counted in the
+run records, and the unit as a whole is planned at about 160,000 instances
+after placement repair.
+
+The tile side follows from this area. The synthesized area grew by about 7%
+through scan, placement repair and taps on the first placed tile, and a
+further 5% is allowed for the clock tree and hold repair, so the placed
+cells are planned at 1.12 times 2,310.9 um2, or 2,588 um2. At 62% this needs
+a core of 4,174 um2. The core side is rounded up to 240 rows of 0.27 um,
+64.80 um, and the 1.08 um margin on each side gives a tile side of 66.96 um.
 
 10.5 IR split
 -------------

@@ -356,6 +356,213 @@ def random_tile(rnd):
 
 
 # =============================================================================
+# Product ties
+# =============================================================================
+
+PRODUCT_W = model.SIG_W + 8
+SIGNIFICAND_LOW = 1 << (model.SIG_W - 1)
+FRACTIONS = 128
+TIE_SLOTS = TILE_ROWS - TILE_ROWS // BLOCK
+TIE_TILES = 13                 # most tie tiles in one format run
+
+
+def trailing_zeros(value):
+    return (value & -value).bit_length() - 1
+
+
+def half_bit(fmt, element, carry):
+    # Product bit worth half a unit in the last place of the element
+    spec = model.FORMATS[fmt]
+    quantum = -spec.fraction if spec.emin is None else max(element, spec.emin) - spec.fraction
+    return model.SIG_W + 5 + carry - (element - quantum)
+
+
+def tie_elements(fmt):
+    # INT8 below its top binade and the subnormal codes of the floating-point
+    # formats move the rounding point up the product
+    spec = model.FORMATS[fmt]
+    if spec.emin is None:
+        return [0, -1, -2, -3]
+    return [spec.emax - 1, spec.emin - 1, spec.emin - 2]
+
+
+def tie_residues(half, twos):
+    # Low product bits of an exact tie, of one product unit above and below it,
+    # and of a single set bit above it, with an even and an odd kept bit
+    unit = 1 << twos
+    even = [1 << half, (1 << half) + unit, (1 << half) - unit]
+    even += [(1 << half) + (1 << bit) for bit in range(twos + 1, half)]
+    return even + [value + (2 << half) for value in even[:3]]
+
+
+def significands(rnd, scale_significand, residue, bits, carry, count):
+    # Up to count rounded significands whose product with the scale has the
+    # residue modulo 2^bits and the carry asked for
+    twos = trailing_zeros(scale_significand)
+    if residue % (1 << twos):
+        return []
+    modulus = 1 << max(bits - twos, 0)
+    base = (residue >> twos) * pow(scale_significand >> twos, -1, modulus) % modulus
+    split = -(-(1 << (PRODUCT_W - 1)) // scale_significand)
+    if carry:
+        low, high = max(split, SIGNIFICAND_LOW), 2 * SIGNIFICAND_LOW
+    else:
+        low, high = SIGNIFICAND_LOW, min(split, 2 * SIGNIFICAND_LOW)
+    first = base - (base - low) // modulus * modulus
+    total = max(0, -(-(high - first) // modulus))
+    return [first + index * modulus for index in sorted(rnd.sample(range(total), min(count, total)))]
+
+
+def element_code(product, base, fmt):
+    # The normalization drops the leading one, so the top fraction bit of a
+    # product below 2 is never read
+    product &= (1 << PRODUCT_W) - 1
+    carry = product >> (PRODUCT_W - 1)
+    if not carry:
+        product = product & ((1 << (PRODUCT_W - 2)) - 1) | (1 << (PRODUCT_W - 2))
+    item = model.Lane(model.NORMAL, 0, base + carry, product, model.SIG_W + 6 + carry)
+    return model.encode_element(item, 127, fmt)
+
+
+SITES = ([("product", bit, value) for bit in range(PRODUCT_W) for value in (0, 1)]
+         + [("row", row, bit, value) for row in range(8) for bit in range(model.SIG_W) for value in (0, 1)])
+
+
+def decided_sites(significand, scale_significand, element, fmt, wanted=SITES):
+    # Product register bits and partial-product bits (row 7 is the hidden scale
+    # bit) whose stuck value changes this element. A fault that moves the
+    # product carry also moves the lane exponent, so it is left out.
+    product = significand * scale_significand
+    carry = product >> (PRODUCT_W - 1)
+    base = element - carry
+    code = element_code(product, base, fmt)
+    changes = {}
+    sites = set()
+    for site in wanted:
+        if site[0] == "product":
+            weight, value = site[1], product >> site[1] & 1
+        else:
+            select = 1 if site[1] == 7 else scale_significand >> site[1] & 1
+            weight, value = site[1] + site[2], select & (significand >> site[2]) & 1
+        if value == site[-1]:
+            continue
+        step = (1 << weight) * (1 - 2 * value)
+        if step not in changes:
+            moved = product + step
+            changes[step] = (0 <= moved < (1 << PRODUCT_W) and moved >> (PRODUCT_W - 1) == carry
+                             and element_code(moved, base, fmt) != code)
+        if changes[step]:
+            sites.add(site)
+    return sites
+
+
+def site_weight(sites):
+    # Product register bits weigh more, so that they are covered first
+    return sum(4 if site[0] == "product" else 1 for site in sites)
+
+
+class TiePlan:
+    """Scale significands and tie elements of one format, chosen so that every
+    product and partial-product bit decides some element"""
+
+    def __init__(self, fmt, limit):
+        rnd = random.Random(300 + fmt)
+        self.fmt = fmt
+        candidates = {}
+        for fraction in range(FRACTIONS):
+            significand = 0x80 | fraction
+            items = []
+            for element in tie_elements(fmt):
+                for carry in (0, 1):
+                    half = half_bit(fmt, element, carry)
+                    if half + 1 > model.SIG_W + 6 + carry:
+                        continue
+                    for residue in tie_residues(half, trailing_zeros(significand)):
+                        for value in significands(rnd, significand, residue, half + 2, carry, 2):
+                            items.append((value, element, decided_sites(value, significand, element, fmt)))
+            candidates[fraction] = items
+        self.candidates = candidates
+        self.reachable = set().union(*(sites for items in candidates.values() for _, _, sites in items))
+
+        # Greedy cover, scale by scale and element by element
+        covered = set()
+        self.scales = []
+        while len(self.scales) < limit:
+            gains = {fraction: site_weight(set().union(*(sites for _, _, sites in items)) - covered)
+                     for fraction, items in candidates.items()}
+            fraction = max(gains, key=gains.get)
+            if not gains[fraction]:
+                break
+            chosen = []
+            while len(chosen) < TIE_SLOTS:
+                item = max(candidates[fraction], key=lambda entry: site_weight(entry[2] - covered))
+                if not site_weight(item[2] - covered):
+                    break
+                chosen.append(item[:2])
+                covered |= item[2]
+            self.scales.append((fraction, chosen))
+
+
+def tie_accumulator(rnd, value, element, scale, shared, fmt):
+    # An FP32 accumulator that rounds to the significand value and lands on the
+    # element exponent. The dropped bits round down, up, or to even at a tie.
+    spec = model.FORMATS[fmt]
+    if spec.emin is not None and element >= spec.emin:
+        element = rnd.randint(spec.emin, spec.emax - 1)
+    carry = value * (0x80 | scale & 0x7F) >> (PRODUCT_W - 1)
+    field = shared + element - scale_exponent(scale) - carry + 127
+    assert 1 <= field <= 254
+    drop = 24 - model.SIG_W
+    half = 1 << (drop - 1)
+    choices = [(value, rnd.randrange(half))]
+    if value % 2 == 0:
+        choices.append((value, half))
+    if value > SIGNIFICAND_LOW:
+        choices.append((value - 1, rnd.randrange(half + 1, 2 * half)))
+    if value > SIGNIFICAND_LOW and value % 2 == 0:
+        choices.append((value - 1, half))
+    kept, low = rnd.choice(choices)
+    return fp32(rnd.getrandbits(1), field, ((kept - SIGNIFICAND_LOW) << drop) | low)
+
+
+def tie_configs(rnd, plan):
+    # One tile per planned scale significand. Every channel takes the planned
+    # significands in its own order, with its own sign and exponent, and in two
+    # rows of each tile holds the block maximum.
+    spec = model.FORMATS[plan.fmt]
+    count = len(plan.scales)
+    orders = [rnd.sample(range(count), count) for _ in range(CHANNELS)]
+    signs = [[rnd.getrandbits(1) for _ in range(count)] for _ in range(CHANNELS)]
+    exponents = [[rnd.randint(124, 130) for _ in range(count)] for _ in range(CHANNELS)]
+
+    result = []
+    for tile in range(count):
+        scales = []
+        queues = []
+        for channel in range(CHANNELS):
+            fraction, chosen = plan.scales[orders[channel][tile]]
+            scales.append(bf16(signs[channel][tile], exponents[channel][tile], fraction))
+            spare = [item[:2] for item in plan.candidates[fraction]]
+            queue = list(chosen) + [rnd.choice(spare) for _ in range(TIE_SLOTS - len(chosen))]
+            rnd.shuffle(queue)
+            queues.append(queue)
+
+        rows = []
+        for row in range(TILE_ROWS):
+            shared = rnd.randint(-20, 20)
+            values = []
+            for channel, scale in enumerate(scales):
+                if channel % BLOCK == row % BLOCK:
+                    values.append(fp32(rnd.getrandbits(1), shared + spec.emax - scale_exponent(scale) + 127, 0))
+                else:
+                    value, element = queues[channel].pop()
+                    values.append(tie_accumulator(rnd, value, element, scale, shared, plan.fmt))
+            rows.append(values)
+        result.append((Config(scales, plan.fmt), rows))
+    return result
+
+
+# =============================================================================
 # Scale sets
 # =============================================================================
 
@@ -401,6 +608,8 @@ class Test:
         self.programs = []
         self.rows = []
         self.shadows = Shadows(known=False)
+        self.plan = None
+        self.converted = None
 
     def config(self, config):
         self.configs.append(config)
@@ -413,6 +622,13 @@ class Test:
         elif shadows == "unknown":
             self.shadows = Shadows(known=False)
         self.programs.append(self.shadows.program(self.configs[index]))
+
+    def results(self):
+        # Model output of every row, worked out once
+        if self.converted is None:
+            self.converted = [model.convert_row(row, self.configs[index].scales, self.configs[index].fmt)
+                              for row, index in self.rows]
+        return self.converted
 
     def tile(self, index, rows, repeat=1):
         # With repeat, the bench sends each row that many times in a row
@@ -438,6 +654,13 @@ def test_format(name, fmt, seed):
         config = test.config(Config(maker(rnd), fmt))
         test.program(config)
         test.tile(config, mixed_tile(rnd, test.configs[config].scales, fmt))
+
+    # Then one tile of product ties for each planned scale significand
+    test.plan = TiePlan(fmt, TIE_TILES)
+    for config, rows in tie_configs(rnd, test.plan):
+        index = test.config(config)
+        test.program(index)
+        test.tile(index, rows)
     return test
 
 
@@ -493,10 +716,12 @@ def test_core_reset():
     test.program(old)
     test.program(new)
 
-    # Tiles 0 to 2 before the reset, then tiles 0 and 1 counted again from zero
+    # Tiles 0 to 2 before the reset, tiles 0 and 1 counted again from zero, and
+    # tile 0 once more after the short reset, with the active configuration kept
     for _ in range(3):
         test.tile(old, random_tile(rnd))
     test.tile(old, random_tile(rnd))
+    test.tile(new, random_tile(rnd))
     test.tile(new, random_tile(rnd))
     return test
 
@@ -576,17 +801,12 @@ def all_tests():
 # Expected rows and files
 # =============================================================================
 
-def expected(test, row, index):
-    config = test.configs[index]
-    codes, scales = model.convert_row(row, config.scales, config.fmt)
-    return model.pack_row(codes, config.fmt), model.pack_scale(scales)
-
-
 def rows_text(test):
     lines = [HEADER.format(sig_w=model.SIG_W),
              "// Each line: expected wr_scale[15:0], expected wr_data[511:0], drn_data[2047:0]"]
-    for row, index in test.rows:
-        data, scale = expected(test, row, index)
+    for (row, index), (codes, scales) in zip(test.rows, test.results()):
+        data = model.pack_row(codes, test.configs[index].fmt)
+        scale = model.pack_scale(scales)
         acc = 0
         for channel, value in enumerate(row):
             acc |= value << (32 * channel)
@@ -607,13 +827,16 @@ def ring_text(test):
 
 
 def summary(test):
-    # Counts of the special cases that the vectors reach, printed for review
+    # Counts of the special cases that the vectors reach, printed for review.
+    # With a tie plan, also the reachable product sites that no element
+    # decides, summed over the channels. The tie tiles come last, so the rows
+    # are walked backwards and most channels are done early.
     counts = dict.fromkeys(["nan_block", "zero_block", "clamp_low", "clamp_high", "saturated",
                             "negative_zero", "element_tie", "near_tie", "underflow"], 0)
-    for row, index in test.rows:
+    left = [set(test.plan.reachable) if test.plan else set() for _ in range(CHANNELS)]
+    for (row, index), (codes, scales) in reversed(list(zip(test.rows, test.results()))):
         config = test.configs[index]
         spec = model.FORMATS[config.fmt]
-        codes, scales = model.convert_row(row, config.scales, config.fmt)
         for block, scale in enumerate(scales):
             part = slice(BLOCK * block, BLOCK * (block + 1))
             lanes = [model.lane(acc, factor) for acc, factor in zip(row[part], config.scales[part])]
@@ -624,7 +847,7 @@ def summary(test):
             counts["zero_block"] += not normal
             counts["clamp_low"] += bool(normal) and scale == 0
             counts["clamp_high"] += scale == 254
-            for item, code in zip(lanes, codes[part]):
+            for channel, item, code in zip(range(BLOCK * block, BLOCK * (block + 1)), lanes, codes[part]):
                 magnitude = min(code, 256 - code) if config.fmt == model.FMT_INT8 else code & ((1 << (spec.width - 1)) - 1)
                 counts["saturated"] += magnitude == spec.max_code
                 counts["negative_zero"] += item.sign == 1 and magnitude == 0 and config.fmt != model.FMT_INT8
@@ -638,6 +861,12 @@ def summary(test):
                     counts["element_tie"] += offset == 0
                     counts["near_tie"] += offset != 0 and abs(offset) & (abs(offset) - 1) == 0
                 counts["underflow"] += magnitude == 0
+                if left[channel] and config.fmt == test.plan.fmt:
+                    significand = 0x80 | config.scales[channel] & 0x7F
+                    left[channel] -= decided_sites(item.significand // significand, significand, element,
+                                                   config.fmt, left[channel])
+    if test.plan:
+        counts["undecided_sites"] = sum(len(sites) for sites in left)
     return ", ".join(f"{key} {value}" for key, value in counts.items())
 
 
