@@ -42,6 +42,9 @@ step model /usr/bin/python3 -m pytest -q -p no:cacheprovider model/
 # Sequencer across the tile count wrap
 step sequencer_wrap bash tests/unit/run.sh
 
+# Control outputs known after reset, four-state
+step fourstate bash tests/fourstate/run.sh
+
 # Function at both levels
 step bench_tile signoff run signoff/rqu_tile.toml --only lock,design,bench --out build/signoff/ci_bench_tile
 step bench_top  signoff run signoff/rqu_top.toml  --only lock,design,bench --out build/signoff/ci_bench_top
