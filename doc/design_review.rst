@@ -13,15 +13,17 @@ RQU Requantization Unit: Design Review
 The plan was reviewed by reading it against the requirements, working
 concrete cases through it. Each finding below was shown by a failing case.
 A row stays open until the test or run in its last column exists and passes.
-The findings are listed in the following table.
+Rows are closed on the bench, mutant and synthesis runs of commit 7c59dfd,
+and rows that need a routed layout stay open until its sign-off run. The
+findings are listed in the following table.
 
 =====  ========  ====================================================  =========================================================  ======================================  ========
 No.    Severity  Failing case                                          Fix                                                        Covered by                              Status
 =====  ========  ====================================================  =========================================================  ======================================  ========
-R1     high      Two E4M3 tiles with scales 1.0 then 2.0: row 0 of     Every configuration register loads on the edge that moves  Bench run ``test=commit_b2b``           open
+R1     high      Two E4M3 tiles with scales 1.0 then 2.0: row 0 of     Every configuration register loads on the edge that moves  Bench run ``test=commit_boundary``      closed
                  the second tile at 3.0e5 reads the old scale and      the marked row into the register feeding its reader, so
                  gives ``wr_scale`` 137 instead of 138                 scales and format load as the row enters stage 3
-R2     high      A commit sent as a layer's last tile starts lands     The commit names its tile, the credit for that tile's      Bench run ``test=commit_offsets``       open
+R2     high      A commit sent as a layer's last tile starts lands     The commit names its tile, the credit for that tile's      Bench run ``test=commit_offsets``       closed
                  one tile into the next layer                          row 0 is withheld until it returns, a late commit is
                                                                        applied at the next boundary with the error flag
 R3     high      Stage 5 held a 24-bit add, the exponent select and a  Final add moved to stage 4, all-pairs compare, stage 6     Synthesis and placed timing of the      open
@@ -36,15 +38,15 @@ R6     high      A tile ``test_mode`` port has no load, and its case   The tile 
                  analysis matches nothing
 R7     medium    2,050 south-edge pins in a 65 um spine need one pin   Spine width derived from the pin pitch on M5 and M7        Pin placement and south-end congestion  open
                  per 32 nm
-R8     medium    A core reset after row 30 shifts every later tile     The banks share the core reset, which clears the sender's  Bench run ``test=core_reset``           open
+R8     medium    A core reset after row 30 shifts every later tile     The banks share the core reset, which clears the sender's  Bench run ``test=core_reset``           closed
                  boundary by 31 rows                                   credits and row position
 R9     medium    The drop along the tile's M6 between the top's M7     Tile supply pins only under the M7 landings, split 0.4%    Tile IR run with pins at the landings   open
                  landings is in neither level's figure                 tile and 2.0% top
 R10    medium    A workload of eight tiles is about 40% idle lead-in,  The workload drains at least 16 tiles and prints its       Power window from the workload's        open
                  so power reads about a third low                      start and end times, which bound the power window          FIGURE lines
-R11    low      A bank with one extra read cycle sends 4 rows in 5    8 credits                                                  Bench run ``test=slow_bank``            open
+R11    low      A bank with one extra read cycle sends 4 rows in 5    8 credits                                                  Bench run ``test=slow_bank``            closed
                  cycles with 4 credits
-R12    low      ``SIG_W`` moves the tile by only about 6% over its    None to the rule. The tile side is derived from the        First synthesis count of both levels    open
+R12    low      ``SIG_W`` moves the tile by only about 6% over its    None to the rule. The tile side is derived from the        First synthesis count of both levels    closed
                  range                                                 measured area, and the specification corrects the size
 =====  ========  ====================================================  =========================================================  ======================================  ========
 
@@ -58,19 +60,19 @@ following table.
 =====  ========  ====================================================  =========================================================  ======================================  ========
 No.    Severity  Failing case                                          Fix                                                        Covered by                              Status
 =====  ========  ====================================================  =========================================================  ======================================  ========
-S1     high      With 8 credits out, rows 0 to 7 of tile N can be      Only the credit for row 0 of the named tile is withheld.   Bench run ``test=commit_offsets``       open
+S1     high      With 8 credits out, rows 0 to 7 of tile N can be      Only the credit for row 0 of the named tile is withheld.   Bench run ``test=commit_offsets``       closed
                  credited before a commit naming N is noted. They      If it was granted before the commit was noted and row 0
                  enter with the old configuration while the commit is  enters first, the commit is late: applied at the next
                  still on the ring                                     boundary with the error flag
-S2     high      A ring reset loses a pending commit, so withheld      The core domain reads the loss of the pending level as a   Bench runs ``test=ring_reset`` and      open
+S2     high      A ring reset loses a pending commit, so withheld      The core domain reads the loss of the pending level as a   Bench runs ``test=ring_reset`` and      closed
                  credits never return. A core reset restarts the tile  cancel. A core reset raises a held cancel request, and     ``test=core_reset``
                  count while a commit waits for tile 40                the ring side returns the commit unapplied with the error
                                                                        flag
-S3     high      Row 0 right behind row 63 with a new scale of         The scale exponent sum and special-scale decode sit        Bench run ``test=commit_b2b``           open
+S3     high      Row 0 right behind row 63 with a new scale of         The scale exponent sum and special-scale decode sit        Bench run ``test=commit_boundary``      closed
                  4.0 x 1.5 gets the old exponent with the new          between stages 3 and 4, beside the multiply
                  significand (1.5x instead of 6x), because the
                  exponent sum read the scale a stage early
-S4     medium    After 65,536 tiles (3.96 ms) a commit named 2 seems   Tile count modulo 65,536, "already started" from the       Unit test of the sequencer across the   open
+S4     medium    After 65,536 tiles (3.96 ms) a commit named 2 seems   Tile count modulo 65,536, "already started" from the       Unit test of the sequencer across the   closed
                  already started and lands three tiles early           signed 16-bit difference, commits at most 32,767 tiles    wrap, from a preloaded count
                                                                        ahead
 S5     high      In capture (``test_mode`` 1, ``scan_en`` 0) the ring  The skew between each tile's ``clk`` and ``ring_clk`` pins  Tile hold repair with the bound, and a  open
