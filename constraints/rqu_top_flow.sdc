@@ -37,18 +37,32 @@ source [file join [file dirname [info script]] rqu_top_common.sdc]
 # Scan enable
 # -----------------------------------------------------------------------------
 
-# Timed with 40% of the period outside, against scan_clk once it exists and
-# against clk before the tree, so that its tree to every scan flip-flop and
-# clock gate is built and buffered
+# Sign-off times scan_en only in shift, against scan_clk. The flow times it
+# against clk before the tree as well, so that its tree to every scan
+# flip-flop, clock gate and tile is built and buffered. The top's own wire to
+# a tile then counts against the 40% that the tile allows outside, so the top
+# leaves only 20% to its port before the tree.
 if {$tree_built} {
-  set scan_clock scan_clk
+  set scan_clock  scan_clk
+  set scan_budget [expr {0.4 * [get_property [get_clocks scan_clk] period]}]
 } else {
-  set scan_clock clk
+  set scan_clock  clk
+  set scan_budget [expr {0.2 * [get_property [get_clocks clk] period]}]
 }
 set scan_arrival [at_mean_arrival $scan_clock]
-set scan_budget  [expr {0.4 * [get_property [get_clocks $scan_clock] period]}]
 set_input_delay {*}$scan_arrival -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$scan_arrival -min 0            [get_ports scan_en]
+
+# Before the tree scan_en also feeds the ring-domain flip-flops and the
+# tiles' ring-domain chains. Time it there against ring_clk, and cut the clk
+# launch into ring_clk, which no mode has.
+if {!$tree_built} {
+  set ring_scan_arrival [at_mean_arrival ring_clk]
+  set ring_scan_budget  [expr {0.2 * [get_property [get_clocks ring_clk] period]}]
+  set_input_delay {*}$ring_scan_arrival -max $ring_scan_budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_scan_arrival -min 0 -add_delay                 [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+}
 
 # -----------------------------------------------------------------------------
 # Crossings

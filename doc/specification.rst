@@ -441,12 +441,14 @@ about 145,000 for the eight tiles. The top's own logic is counted in the
 run records, and the unit as a whole is planned at about 160,000 instances
 after placement repair.
 
-The tile side follows from this area. The synthesized area grew by about 7%
-through scan, placement repair and taps on the first placed tile, and a
-further 5% is allowed for the clock tree and hold repair, so the placed
-cells are planned at 1.12 times 2,310.9 um2, or 2,588 um2. At 62% this needs
-a core of 4,174 um2. The core side is rounded up to 240 rows of 0.27 um,
-64.80 um, and the 1.08 um margin on each side gives a tile side of 66.96 um.
+The tile side follows from this area and from the growth measured on the
+first routed tile. Scan, placement repair, taps, the clock tree and hold
+repair took the synthesized 2,310.9 um2 to 2,749.6 um2 after the tree, a
+growth of 19%, and global routing added about 1% more. The placed cells are
+therefore planned at 1.20 times the synthesized area, or 2,773 um2. At 62%
+this needs a core of 4,473 um2. The core side is rounded up to 248 rows of
+0.27 um, 66.96 um, and the 1.08 um margin on each side gives a tile side of
+69.12 um.
 
 10.5 IR split
 -------------

@@ -46,8 +46,10 @@ step sequencer_wrap bash tests/unit/run.sh
 step fourstate bash tests/fourstate/run.sh
 
 # Function at both levels
-step bench_tile signoff run signoff/rqu_tile.toml --only lock,design,bench --out build/signoff/ci_bench_tile
-step bench_top  signoff run signoff/rqu_top.toml  --only lock,design,bench --out build/signoff/ci_bench_top
+step bench_tile signoff run signoff/rqu_tile.toml --only lock,design,bench,coverage,mutants -j 4 \
+  --out build/signoff/ci_bench_tile
+step bench_top  signoff run signoff/rqu_top.toml  --only lock,design,bench,coverage,mutants -j 4 \
+  --out build/signoff/ci_bench_top
 
 # Tile flow through global placement, with its stop checks
 step tile_flow make tile-ci

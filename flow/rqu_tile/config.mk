@@ -43,7 +43,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # =============================================================================
 
 # Side and margin are derived in the synthesis record
-export TILE_SIDE   ?= 64.80
+export TILE_SIDE   ?= 69.12
 export TILE_MARGIN  = 1.08
 export DIE_AREA     = 0 0 $(TILE_SIDE) $(TILE_SIDE)
 export CORE_AREA    = $(TILE_MARGIN) $(TILE_MARGIN) \
@@ -79,3 +79,30 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
 export PLACE_DENSITY          = 0.66
 export POST_GLOBAL_PLACE_TCL  = $(RQU_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(RQU_SCRIPTS)/place_repair.tcl
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+# Port budgets follow the tree, so the stage's own repair is skipped and the
+# hook repairs setup and hold after the SDC is read again
+export PRE_CTS_TCL            = $(RQU_SCRIPTS)/clock_wires.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(RQU_SCRIPTS)/cts_repair.tcl
+
+# Flat hold inside a partition reads a few ps worse than stand-alone
+export HOLD_SLACK_MARGIN = 5
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+
+# =============================================================================
+# Finishing
+# =============================================================================
+
+# Filler cells go in after detailed routing. The platform has no metal fill
+# rules (FILL_CONFIG), so no metal fill is drawn.
+export USE_FILL = 0

@@ -2,15 +2,16 @@
 # rules.mk : Tile build rules
 # =============================================================================
 
-.PHONY: tile tile-synth tile-floorplan tile-gplace tile-place tile-views \
-        tile-image tile-ci tile-check tile-clean
+.PHONY: tile tile-synth tile-floorplan tile-gplace tile-place tile-cts tile-grt \
+        tile-route tile-final tile-views tile-views-place tile-image tile-ci tile-check tile-clean
 
-TILE_THREADS ?= 6
+TILE_THREADS ?= 8
 TILE_SDC     ?= constraints/rqu_tile_flow.sdc
 TILE_WORK    := build/rqu_tile
 TILE_STAMPS  := $(TILE_WORK)/stamps
 TILE_VIEWS   := $(TILE_WORK)/views
 TILE_RESULTS := $(TILE_WORK)/flow/results/asap7/rqu_tile/base
+TILE_VIEW_STAGE := 6_final
 TILE_REPORTS := $(TILE_WORK)/flow/reports/asap7/rqu_tile/base
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
@@ -42,6 +43,10 @@ TILE_INPUTS_floorplan := flow/rqu_tile/pins.tcl flow/rqu_tile/grid.tcl \
                          flow/scripts/scan_swap.tcl
 TILE_INPUTS_gplace    := flow/scripts/scan_stitch.tcl flow/scripts/scan_trace.tcl
 TILE_INPUTS_place     := flow/scripts/place_repair.tcl flow/scripts/place_reports.tcl
+TILE_INPUTS_cts       := flow/scripts/cts_repair.tcl flow/scripts/clock_wires.tcl $(TILE_SDC) $(TILE_SDC_COMMON)
+TILE_INPUTS_grt       :=
+TILE_INPUTS_route     :=
+TILE_INPUTS_final     :=
 TILE_INPUTS_views     := flow/scripts/write_views.tcl
 
 # Sections of config.mk that each stage reads, besides its preamble
@@ -49,12 +54,20 @@ TILE_SECTIONS_synth     := Synthesis
 TILE_SECTIONS_floorplan := Floorplan Scan
 TILE_SECTIONS_gplace    := Scan Placement
 TILE_SECTIONS_place     := Placement
+TILE_SECTIONS_cts       := Clocks
+TILE_SECTIONS_grt       := Routing
+TILE_SECTIONS_route     := Routing
+TILE_SECTIONS_final     := Finishing
 TILE_SECTIONS_views     := Placement
 
 TILE_UPSTREAM_floorplan := synth
 TILE_UPSTREAM_gplace    := floorplan
 TILE_UPSTREAM_place     := gplace
-TILE_UPSTREAM_views     := place
+TILE_UPSTREAM_cts       := place
+TILE_UPSTREAM_grt       := cts
+TILE_UPSTREAM_route     := grt
+TILE_UPSTREAM_final     := route
+TILE_UPSTREAM_views     := final
 
 TILE_SETTINGS := $(TILE_DONT_USE) | $(TILE_SYNTH_DONT_USE) | $(TILE_SDC)
 
@@ -69,7 +82,11 @@ $(TILE_STAMPS)/%.key: TILE_FORCE
 $(TILE_STAMPS)/floorplan.key: $(TILE_STAMPS)/synth.key
 $(TILE_STAMPS)/gplace.key:    $(TILE_STAMPS)/floorplan.key
 $(TILE_STAMPS)/place.key:     $(TILE_STAMPS)/gplace.key
-$(TILE_STAMPS)/views.key:     $(TILE_STAMPS)/place.key
+$(TILE_STAMPS)/cts.key:       $(TILE_STAMPS)/place.key
+$(TILE_STAMPS)/grt.key:       $(TILE_STAMPS)/cts.key
+$(TILE_STAMPS)/route.key:     $(TILE_STAMPS)/grt.key
+$(TILE_STAMPS)/final.key:     $(TILE_STAMPS)/route.key
+$(TILE_STAMPS)/views.key:     $(TILE_STAMPS)/final.key
 
 .PHONY: TILE_FORCE
 TILE_FORCE:
@@ -100,16 +117,33 @@ $(TILE_STAMPS)/place.done: $(TILE_STAMPS)/place.key $(TILE_STAMPS)/gplace.done
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+$(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/cts.key $(TILE_STAMPS)/place.done
+	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" RQU_FLOW_SDC=$(CURDIR)/$(TILE_SDC) do-cts
+	touch $@
+
+$(TILE_STAMPS)/grt.done: $(TILE_STAMPS)/grt.key $(TILE_STAMPS)/cts.done
+	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-5_1_grt
+	touch $@
+
+$(TILE_STAMPS)/route.done: $(TILE_STAMPS)/route.key $(TILE_STAMPS)/grt.done
+	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.key $(TILE_STAMPS)/route.done
+	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-finish do-gds
+	touch $@
+
 # One corner a session, so that no view takes another corner's clock-to-output.
 # TIMING_MODEL_VIEW leaves the driving cells out of the SDC, which would
 # otherwise add the clock driver's delay to every arc.
-$(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.key $(TILE_STAMPS)/place.done
+$(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.key $(TILE_STAMPS)/final.done
 	@mkdir -p $(TILE_VIEWS) build/handoff
 	for corner in slow fast typical; do \
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/$(TILE_SDC) TIMING_MODEL_VIEW=1 \
-	    VIEW_ODB=$(CURDIR)/$(TILE_RESULTS)/3_place.odb VIEW_DIR=$(CURDIR)/$(TILE_VIEWS) || exit 1; \
+	    VIEW_ODB=$(CURDIR)/$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb VIEW_DIR=$(CURDIR)/$(TILE_VIEWS) || exit 1; \
 	done
 	touch build/handoff/tile_views_ready
 	touch $@
@@ -118,6 +152,21 @@ tile-synth:     $(TILE_STAMPS)/synth.done
 tile-floorplan: $(TILE_STAMPS)/floorplan.done
 tile-gplace:    $(TILE_STAMPS)/gplace.done
 tile-place:     $(TILE_STAMPS)/place.done
+# Views of the placed tile, so that the top can be floorplanned and placed
+# before the tile is routed. Their clock arcs have no tree delay.
+tile-views-place: $(TILE_STAMPS)/place.done
+	@mkdir -p $(TILE_WORK)/views_place
+	for corner in slow fast; do \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_place_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/$(TILE_SDC) TIMING_MODEL_VIEW=1 \
+	    VIEW_ODB=$(CURDIR)/$(TILE_RESULTS)/3_place.odb VIEW_DIR=$(CURDIR)/$(TILE_WORK)/views_place || exit 1; \
+	done
+
+tile-cts:       $(TILE_STAMPS)/cts.done
+tile-grt:       $(TILE_STAMPS)/grt.done
+tile-route:     $(TILE_STAMPS)/route.done
+tile-final:     $(TILE_STAMPS)/final.done
 tile-views:     $(TILE_STAMPS)/views.done
 
 tile: tile-views
@@ -141,10 +190,9 @@ tile-check:
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(CURDIR)/$(TILE_CHECK_ODB) CHECK_TARGETS=$(CURDIR)/flow/rqu_tile/targets.tcl
 
-tile-image: $(TILE_STAMPS)/place.done
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TILE_RESULTS)/3_place.odb \
-	  IMAGE_FILE=$(TILE_WORK)/rqu_tile_placed.png \
-	  openroad -gui -no_splash -threads $(TILE_THREADS) flow/scripts/layout_image.tcl
+# Small picture of the routed tile from the final report's image
+tile-image: $(TILE_STAMPS)/final.done
+	convert $(TILE_REPORTS)/final_all.webp.png -resize 400x400 -colors 32 PNG8:$(TILE_WORK)/rqu_tile_routed.png
 
 tile-clean:
 	rm -rf $(TILE_WORK)/flow $(TILE_STAMPS) $(TILE_VIEWS)

@@ -80,3 +80,31 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RQU_TILE_VIEWS)/rqu_tile_fast.lib
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(RQU_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(RQU_SCRIPTS)/place_repair.tcl
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+# Port budgets follow the tree, so the stage's own repair is skipped and the
+# hook repairs setup and hold after the SDC is read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(RQU_SCRIPTS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# The clock muxes select the clock ahead of its reference pin, and the stock
+# metrics report then never ends
+export SKIP_REPORT_METRICS = 1
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+
+# =============================================================================
+# Finishing
+# =============================================================================
+
+# Filler cells go in after detailed routing. The platform has no metal fill
+# rules (FILL_CONFIG), so no metal fill is drawn.
+export USE_FILL = 0

@@ -2,8 +2,8 @@
 # rules.mk : Top build rules
 # =============================================================================
 
-.PHONY: top top-synth top-floorplan top-gplace top-place top-sources \
-        top-flat top-image top-check top-clean
+.PHONY: top top-synth top-floorplan top-gplace top-place top-cts top-grt top-route \
+        top-final top-sources top-flat top-image top-image-routed top-check top-clean
 
 TOP_THREADS  ?= 4
 TOP_RTL      ?= rtl
@@ -36,7 +36,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # ORFS rebuilds on file dates. Each stage here reruns only when the content
 # of its inputs, or of an earlier stage's inputs, has changed.
-TOP_INPUTS_synth     := $(sort $(wildcard $(TOP_RTL)/*.sv)) $(TOP_SDC) flow/rqu_top/config.mk \
+TOP_SDC_COMMON := $(dir $(TOP_SDC))rqu_top_common.sdc
+TOP_INPUTS_synth     := $(sort $(wildcard $(TOP_RTL)/*.sv)) $(TOP_SDC) $(TOP_SDC_COMMON) \
                         flow/rqu_top/synth_blackbox.tcl
 TOP_INPUTS_floorplan := flow/rqu_top/outline.tcl flow/rqu_top/die.tcl flow/rqu_top/tiles.tcl \
                         flow/rqu_top/grid.tcl flow/rqu_top/pins.tcl flow/scripts/grid_plan.tcl \
@@ -44,27 +45,51 @@ TOP_INPUTS_floorplan := flow/rqu_top/outline.tcl flow/rqu_top/die.tcl flow/rqu_t
                         $(TOP_VIEWS)/rqu_tile_slow.lib $(TOP_VIEWS)/rqu_tile_fast.lib
 TOP_INPUTS_gplace    := flow/scripts/scan_stitch.tcl flow/scripts/scan_trace.tcl
 TOP_INPUTS_place     := flow/scripts/place_repair.tcl flow/scripts/place_reports.tcl
+TOP_INPUTS_cts       := flow/scripts/cts_repair.tcl $(TOP_SDC) $(TOP_SDC_COMMON)
+TOP_INPUTS_grt       :=
+TOP_INPUTS_route     :=
+TOP_INPUTS_final     :=
 TOP_INPUTS_sources   := flow/rqu_top/bump_sources.tcl
 TOP_INPUTS_flat      := flow/rqu_top/flat_loop.tcl flow/rqu_top/flat_parasitics.tcl \
                         $(TOP_FLAT_SDC) build/rqu_tile/stamps/place.key
+
+# Sections of config.mk that each stage reads, besides its preamble
+TOP_SECTIONS_synth     := Synthesis
+TOP_SECTIONS_floorplan := Floorplan Scan
+TOP_SECTIONS_gplace    := Scan Placement
+TOP_SECTIONS_place     := Placement
+TOP_SECTIONS_cts       := Clocks
+TOP_SECTIONS_grt       := Routing
+TOP_SECTIONS_route     := Routing
+TOP_SECTIONS_final     := Finishing
 
 TOP_UPSTREAM_floorplan := synth
 TOP_UPSTREAM_gplace    := floorplan
 TOP_UPSTREAM_place     := gplace
 TOP_UPSTREAM_sources   := floorplan
+TOP_UPSTREAM_cts       := place
+TOP_UPSTREAM_grt       := cts
+TOP_UPSTREAM_route     := grt
+TOP_UPSTREAM_final     := route
 TOP_UPSTREAM_flat      := place
 
 TOP_SETTINGS := $(TOP_DONT_USE) | $(TOP_SYNTH_DONT_USE) | $(TOP_SDC)
 
 $(TOP_STAMPS)/%.key: TOP_FORCE
 	@mkdir -p $(@D)
-	@set -o pipefail; { sha256sum $(TOP_INPUTS_$*) && echo '$(TOP_SETTINGS)' \
+	@set -o pipefail; { sha256sum $(TOP_INPUTS_$*) && echo '$(TOP_SETTINGS)' && \
+	   awk 'BEGIN { on = 1 } /^# [A-Z][a-z]+$$/ { on = index(" $(TOP_SECTIONS_$*) ", " " $$2 " ") > 0 } on' \
+	     flow/rqu_top/config.mk \
 	   $(if $(TOP_UPSTREAM_$*),&& cat $(TOP_STAMPS)/$(TOP_UPSTREAM_$*).key); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "rqu_top: $* inputs changed"; fi
 
 $(TOP_STAMPS)/floorplan.key: $(TOP_STAMPS)/synth.key
 $(TOP_STAMPS)/gplace.key:    $(TOP_STAMPS)/floorplan.key
 $(TOP_STAMPS)/place.key:     $(TOP_STAMPS)/gplace.key
+$(TOP_STAMPS)/cts.key:       $(TOP_STAMPS)/place.key
+$(TOP_STAMPS)/grt.key:       $(TOP_STAMPS)/cts.key
+$(TOP_STAMPS)/route.key:     $(TOP_STAMPS)/grt.key
+$(TOP_STAMPS)/final.key:     $(TOP_STAMPS)/route.key
 $(TOP_STAMPS)/sources.key:   $(TOP_STAMPS)/floorplan.key
 $(TOP_STAMPS)/flat.key:      $(TOP_STAMPS)/place.key
 
@@ -84,7 +109,10 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.key
 	  $(TOP_REPORTS)/synth_stat.txt | tee $(TOP_WORK)/synth_count.txt
 	touch $@
 
+# ORFS reads a copy of the SDC from its results folder, and the SDC sources
+# its common part from the folder it is read from
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.key $(TOP_STAMPS)/synth.done
+	cp $(TOP_SDC_COMMON) $(TOP_RESULTS)/
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-1_synth do-floorplan
 	touch $@
 
@@ -96,6 +124,23 @@ $(TOP_STAMPS)/gplace.done: $(TOP_STAMPS)/gplace.key $(TOP_STAMPS)/floorplan.done
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.key $(TOP_STAMPS)/gplace.done
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.key $(TOP_STAMPS)/place.done
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" RQU_FLOW_SDC=$(CURDIR)/$(TOP_SDC) do-cts
+	touch $@
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.key $(TOP_STAMPS)/cts.done
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_1_grt
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.key $(TOP_STAMPS)/grt.done
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/route.done
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish do-gds
 	touch $@
 
 # The feed points are read back from the grid as built
@@ -132,6 +177,10 @@ top-synth:     $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-gplace:    $(TOP_STAMPS)/gplace.done
 top-place:     $(TOP_STAMPS)/place.done
+top-cts:       $(TOP_STAMPS)/cts.done
+top-grt:       $(TOP_STAMPS)/grt.done
+top-route:     $(TOP_STAMPS)/route.done
+top-final:     $(TOP_STAMPS)/final.done
 top-sources:   $(TOP_STAMPS)/sources.done
 top-flat:      $(TOP_STAMPS)/flat.done
 
@@ -146,6 +195,10 @@ top-check:
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(CURDIR)/$(TOP_CHECK_ODB) CHECK_TARGETS=$(CURDIR)/flow/rqu_top/targets.tcl
+
+# Small picture of the routed top from the final report's image
+top-image-routed: $(TOP_STAMPS)/final.done
+	convert $(TOP_REPORTS)/final_all.webp.png -resize 600x600 -colors 32 PNG8:$(TOP_WORK)/rqu_top_routed.png
 
 top-image: $(TOP_STAMPS)/place.done
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/3_place.odb \

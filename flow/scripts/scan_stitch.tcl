@@ -172,6 +172,21 @@ proc ::scan_drive_output { block name net } {
     set tied [$sink getNet]
   }
   $sink disconnect
+
+  # Synthesis may tie the port with no buffer between. The chain's tail then
+  # gets a port buffer of its own, placed at the pin.
+  if { $sink == $bterm } {
+    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set label [string map {"\[" _ "\]" ""} $name]
+    set buffer [odb::dbInst_create $block $buffer_master "${label}_buffer"]
+    set port_net [odb::dbNet_create $block "${label}_port"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set net $port_net
+  }
   $sink connect $net
   if { $tied != "NULL" } {
     set driver [scan_driver $tied]

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if { [regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|SL)$} $name -> drive vt] } {
     lappend swaps [list $inst SDFHx${drive}_ASAP7_75t_$vt]
-  } elseif { [$master isSequential] && ![regexp {^(SDFH|ICG)} $name] } {
+  } elseif { [$master isSequential] && ![$master isBlock] && ![regexp {^(SDFH|ICG)} $name] } {
     utl::error FLW 922 "Register [$inst getName] is a $name, which has no scan twin here."
   }
 }

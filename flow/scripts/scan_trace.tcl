@@ -52,6 +52,9 @@ proc ::scan_clock_root { iterm } {
       set net [[$inst findITerm CLK] getNet]
     } elseif { [scan_is_repeater $inst] } {
       set net [[lindex [scan_signal_inputs $inst] 0] getNet]
+    } elseif { [string match "AO22*" $master] && [string match "*clock_mux*" [$inst getName]] } {
+      # A test clock mux belongs to the domain of its functional input
+      set net [[$inst findITerm A1] getNet]
     } else {
       error "clock of [[$iterm getInst] getName] passes through $master [$inst getName]"
     }

@@ -19,7 +19,18 @@ foreach library $libraries {
 read_db $::env(VIEW_ODB)
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed block is extracted, and from the tree on the arcs carry the
+# clock's insertion delay
+if { [string match *6_final.odb $::env(VIEW_ODB)] } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+if { [regexp {/[456]_[^/]*\.odb$} $::env(VIEW_ODB)] } {
+  set_propagated_clock [all_clocks]
+}
 
 # The model's arcs start at the clock ports, so no source latency is added
 set_clock_latency -source 0 [all_clocks]
@@ -28,6 +39,11 @@ set design $::env(DESIGN_NAME)
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   [file join $::env(VIEW_DIR) ${design}_$corner.lib]
 
+# Abstract, netlist and parasitics once
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers [file join $::env(VIEW_DIR) $design.lef]
+  write_verilog [file join $::env(VIEW_DIR) $design.v]
+  if { [string match *6_final.odb $::env(VIEW_ODB)] } {
+    write_spef [file join $::env(VIEW_DIR) $design.spef]
+  }
 }

@@ -1,0 +1,207 @@
+#!/usr/bin/env bash
+# =============================================================================
+# run.sh : Sign-off scripts on good and broken inputs
+# =============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+groups=${*:-scan slvt ir floorplan}
+out=build/h2/tests
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+tile_results=build/rqu_tile/flow/results/asap7/rqu_tile/base
+top_results=build/rqu_top/flow/results/asap7/rqu_top/base
+tile_odb=${TILE_ODB:-$tile_results/6_final.odb}
+top_odb=${TOP_ODB:-$top_results/6_final.odb}
+if [[ -z ${TILE_ODB:-} && ! -f $tile_odb ]]; then
+  tile_odb=$tile_results/3_place.odb
+fi
+echo "tile database: $tile_odb"
+echo "top database:  $top_odb"
+
+passed=0
+failed=0
+
+result() {
+  if [[ $1 == pass ]]; then
+    passed=$((passed + 1))
+    echo "PASS ${2}"
+  else
+    failed=$((failed + 1))
+    echo "FAIL ${2}${3:+: $3}"
+  fi
+}
+
+# Inputs that a check needs; a missing one fails the check
+have() {
+  local name=$1
+  shift
+  for file in "$@"; do
+    if [[ ! -f $file ]]; then
+      result fail "$name" "not run, $file is missing"
+      return 1
+    fi
+  done
+}
+
+expect_pass() {
+  local name=$1
+  shift
+  if "$@" >"$out/$name.log" 2>&1; then
+    result pass "$name"
+  else
+    result fail "$name" "exit $?, see $out/$name.log"
+  fi
+}
+
+# One item of a run, whatever the others give
+expect_item() {
+  local name=$1 status=$2 item=$3
+  shift 3
+  "$@" >"$out/$name.log" 2>&1
+  if grep -q "^$status  $item" "$out/$name.log"; then
+    result pass "$name"
+  else
+    result fail "$name" "no $status of $item, see $out/$name.log"
+  fi
+}
+
+# A broken input must fail, and on the item that it breaks
+expect_fail() {
+  local name=$1 item=$2
+  shift 2
+  "$@" >"$out/$name.log" 2>&1
+  local status=$?
+  if ((status != 0)) && grep -q "^FAIL  $item" "$out/$name.log"; then
+    result pass "$name"
+  else
+    result fail "$name" "exit $status, no FAIL of $item, see $out/$name.log"
+  fi
+}
+
+openroad_run=(openroad -exit -no_init -no_splash -threads 1)
+
+netlist() {
+  local name=$1
+  if ! NETLIST_ODB=$2 NETLIST_FILE=$3 "${openroad_run[@]}" tests/scripts/write_netlist.tcl >"$3.log" 2>&1; then
+    result fail "$name" "not run, no netlist from $2, see $3.log"
+    return 1
+  fi
+}
+
+# =============================================================================
+# Scan shift
+# =============================================================================
+
+if [[ " $groups " == *" scan "* ]]; then
+  tile_scan=(--top rqu_tile --chains 0-2:clk 3:ring_clk --set scan_en=1)
+  top_scan=(--top rqu_top --chains 0-35:scan_clk --set scan_en=1 test_mode=1)
+
+  if have scan_tile "$tile_odb" && netlist scan_tile "$tile_odb" "$out/rqu_tile.v"; then
+    expect_pass scan_tile \
+      python3 scripts/scan_shift.py "${tile_scan[@]}" --netlist "$out/rqu_tile.v" --work "$out/scan_tile"
+
+    sed -f tests/cases/scan_swap_input.sed "$out/rqu_tile.v" >"$out/rqu_tile_swap_input.v"
+    expect_fail scan_tile_swap_input chain_1 \
+      python3 scripts/scan_shift.py "${tile_scan[@]}" --netlist "$out/rqu_tile_swap_input.v" \
+        --work "$out/scan_tile_swap_input"
+
+    sed -f tests/cases/scan_cut_chain.sed "$out/rqu_tile.v" >"$out/rqu_tile_cut_chain.v"
+    expect_fail scan_tile_cut_chain chained_flops \
+      python3 scripts/scan_shift.py "${tile_scan[@]}" --netlist "$out/rqu_tile_cut_chain.v" \
+        --work "$out/scan_tile_cut_chain"
+  fi
+
+  if have scan_top "$out/rqu_tile.v" "$top_odb" && netlist scan_top "$top_odb" "$out/rqu_top.v"; then
+    expect_pass scan_top \
+      python3 scripts/scan_shift.py "${top_scan[@]}" --netlist "$out/rqu_top.v" --netlist "$out/rqu_tile.v" \
+        --work "$out/scan_top"
+
+    sed -f tests/cases/scan_swap_input.sed "$out/rqu_top.v" >"$out/rqu_top_swap_input.v"
+    expect_fail scan_top_swap_input chain_1 \
+      python3 scripts/scan_shift.py "${top_scan[@]}" --netlist "$out/rqu_top_swap_input.v" \
+        --netlist "$out/rqu_tile.v" --work "$out/scan_top_swap_input"
+  fi
+fi
+
+# =============================================================================
+# SLVT share
+# =============================================================================
+
+if [[ " $groups " == *" slvt "* ]]; then
+  SLVT_CASE_OUT=$out/slvt_top_case.odb SLVT_CASE_CELLS=1000 SLVT_CASE_SLVT=300 \
+    "${openroad_run[@]}" tests/cases/slvt_top_case.tcl >"$out/slvt_top_case.log" 2>&1
+
+  if have slvt_tile "$tile_odb"; then
+    expect_pass slvt_tile env SLVT_DBS="$tile_odb" "${openroad_run[@]}" scripts/slvt_share.tcl
+
+    SLVT_CASE_IN=$tile_odb SLVT_CASE_OUT=$out/slvt_heavy.odb \
+      "${openroad_run[@]}" tests/cases/slvt_make_heavy.tcl >"$out/slvt_make_heavy.log" 2>&1
+    expect_fail slvt_tile_heavy level_rqu_tile env SLVT_DBS="$out/slvt_heavy.odb" "${openroad_run[@]}" scripts/slvt_share.tcl
+
+    expect_pass slvt_unit_case env SLVT_DBS="$tile_odb $out/slvt_top_case.odb" "${openroad_run[@]}" scripts/slvt_share.tcl
+    expect_fail slvt_unit_case_heavy unit_rqu_top \
+      env SLVT_DBS="$out/slvt_heavy.odb $out/slvt_top_case.odb" "${openroad_run[@]}" scripts/slvt_share.tcl
+  fi
+  expect_fail slvt_unit_case_no_tile unit_rqu_top env SLVT_DBS="$out/slvt_top_case.odb" "${openroad_run[@]}" scripts/slvt_share.tcl
+
+  if have slvt_unit "$tile_odb" "$top_odb"; then
+    expect_pass slvt_unit env SLVT_DBS="$tile_odb $top_odb" "${openroad_run[@]}" scripts/slvt_share.tcl
+  fi
+fi
+
+# =============================================================================
+# IR sum
+# =============================================================================
+
+# The report cases are hand-written in the layout of signoff's report.json
+if [[ " $groups " == *" ir "* ]]; then
+  expect_pass ir_cases python3 scripts/ir_sum.py tests/cases/ir_tile_report.json tests/cases/ir_top_report.json
+  expect_fail ir_cases_over sum_VDD \
+    python3 scripts/ir_sum.py tests/cases/ir_tile_report.json tests/cases/ir_top_over_report.json
+  expect_fail ir_cases_no_vss rqu_top_VSS \
+    python3 scripts/ir_sum.py tests/cases/ir_tile_report.json tests/cases/ir_top_no_vss_report.json
+
+  tile_report=${TILE_REPORT:-build/signoff/rqu_tile/report.json}
+  top_report=${TOP_REPORT:-build/signoff/rqu_top/report.json}
+  if have ir_levels "$tile_report" "$top_report"; then
+    expect_pass ir_levels python3 scripts/ir_sum.py "$tile_report" "$top_report"
+  fi
+fi
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+if [[ " $groups " == *" floorplan "* ]]; then
+  for gap in 2.0 12.0; do
+    FLOORPLAN_CASE_OUT=$out/floorplan_top_gap_$gap.odb FLOORPLAN_CASE_GAP=$gap \
+      "${openroad_run[@]}" tests/cases/floorplan_top_case.tcl >"$out/floorplan_top_case_$gap.log" 2>&1
+  done
+  expect_pass floorplan_top_case env FLOORPLAN_ODB="$out/floorplan_top_gap_2.0.odb" "${openroad_run[@]}" scripts/floorplan_check.tcl
+  expect_fail floorplan_top_case_wide channel \
+    env FLOORPLAN_ODB="$out/floorplan_top_gap_12.0.odb" "${openroad_run[@]}" scripts/floorplan_check.tcl
+
+  if have floorplan_tile "$tile_results/6_final.odb"; then
+    expect_pass floorplan_tile env FLOORPLAN_ODB="$tile_results/6_final.odb" "${openroad_run[@]}" scripts/floorplan_check.tcl
+  fi
+
+  if have floorplan_tile_outline "$tile_odb"; then
+    expect_item floorplan_tile_outline PASS outline \
+      env FLOORPLAN_ODB="$tile_odb" "${openroad_run[@]}" scripts/floorplan_check.tcl
+
+    FLOORPLAN_CASE_IN=$tile_odb FLOORPLAN_CASE_OUT=$out/floorplan_tile_stretched.odb \
+      "${openroad_run[@]}" tests/cases/floorplan_tile_stretch.tcl >"$out/floorplan_tile_stretch.log" 2>&1
+    expect_fail floorplan_tile_stretched outline \
+      env FLOORPLAN_ODB="$out/floorplan_tile_stretched.odb" "${openroad_run[@]}" scripts/floorplan_check.tcl
+  fi
+
+  if have floorplan_top "$top_odb"; then
+    expect_pass floorplan_top env FLOORPLAN_ODB="$top_odb" "${openroad_run[@]}" scripts/floorplan_check.tcl
+  fi
+fi
+
+echo
+echo "${passed} passed, ${failed} failed"
+((failed == 0))
