@@ -5,10 +5,13 @@
 include = "signoff/rqu_tile.limits.toml"
 design  = "designs/rqu_tile.json"
 
+[vars]
+tile_result = "build/rqu_tile/flow/results/asap7/rqu_tile/eco"   # the hold ECO on the routed tile
+
 [files]
 synth = "build/rqu_tile/flow/results/asap7/rqu_tile/base/1_2_yosys.v"
-odb   = "build/rqu_tile/flow/results/asap7/rqu_tile/base/6_final.odb"
-gds   = "build/rqu_tile/flow/results/asap7/rqu_tile/base/6_final.gds"
+odb   = "$tile_result/6_final.odb"
+gds   = "$tile_result/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -2,8 +2,11 @@
 # rqu_top.toml : Sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/rqu_top.limits.toml"
+include = ["signoff/rqu_top.limits.toml", "signoff/rqu_top_power.toml"]
 design  = "designs/rqu_top.json"
+
+[vars]
+tile_views = "build/rqu_tile/views"     # the routed tile's views; CI's early check reads earlier ones
 
 [files]
 synth = "build/rqu_top/flow/results/asap7/rqu_top/base/1_2_yosys.v"
@@ -20,9 +23,9 @@ sdc  = ["constraints/rqu_top_shift.sdc"]
 
 [[macro]]
 name = "rqu_tile"
-lef  = "build/rqu_tile/views/rqu_tile.lef"
-gds  = "build/rqu_tile/flow/results/asap7/rqu_tile/base/6_final.gds"
-lib  = { slow = "build/rqu_tile/views/rqu_tile_slow.lib", fast = "build/rqu_tile/views/rqu_tile_fast.lib", typical = "build/rqu_tile/views/rqu_tile_typical.lib" }
+lef  = "$tile_views/rqu_tile.lef"
+gds  = "build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.gds"
+lib  = { slow = "$tile_views/rqu_tile_slow.lib", fast = "$tile_views/rqu_tile_fast.lib", typical = "$tile_views/rqu_tile_typical.lib" }
 
 # -----------------------------------------------------------------------------
 # Timing: crossing bound, drivers, loads and the project's port budgets

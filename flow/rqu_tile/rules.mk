@@ -3,7 +3,7 @@
 # =============================================================================
 
 .PHONY: tile tile-synth tile-floorplan tile-gplace tile-place tile-cts tile-grt \
-        tile-route tile-final tile-views tile-views-place tile-image tile-ci tile-check tile-clean
+        tile-route tile-final tile-eco tile-views tile-views-early tile-image tile-ci tile-check tile-clean
 
 TILE_THREADS ?= 8
 TILE_SDC     ?= constraints/rqu_tile_flow.sdc
@@ -12,6 +12,7 @@ TILE_STAMPS  := $(TILE_WORK)/stamps
 TILE_VIEWS   := $(TILE_WORK)/views
 TILE_RESULTS := $(TILE_WORK)/flow/results/asap7/rqu_tile/base
 TILE_VIEW_STAGE := 6_final
+TILE_ECO_RESULTS := $(TILE_WORK)/flow/results/asap7/rqu_tile/eco
 TILE_REPORTS := $(TILE_WORK)/flow/reports/asap7/rqu_tile/base
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
@@ -48,6 +49,7 @@ TILE_INPUTS_grt       :=
 TILE_INPUTS_route     :=
 TILE_INPUTS_final     :=
 TILE_INPUTS_views     := flow/scripts/write_views.tcl
+TILE_INPUTS_eco       := flow/scripts/eco_hold.tcl
 
 # Sections of config.mk that each stage reads, besides its preamble
 TILE_SECTIONS_synth     := Synthesis
@@ -59,6 +61,7 @@ TILE_SECTIONS_grt       := Routing
 TILE_SECTIONS_route     := Routing
 TILE_SECTIONS_final     := Finishing
 TILE_SECTIONS_views     := Placement
+TILE_SECTIONS_eco       := Finishing
 
 TILE_UPSTREAM_floorplan := synth
 TILE_UPSTREAM_gplace    := floorplan
@@ -68,6 +71,7 @@ TILE_UPSTREAM_grt       := cts
 TILE_UPSTREAM_route     := grt
 TILE_UPSTREAM_final     := route
 TILE_UPSTREAM_views     := final
+TILE_UPSTREAM_eco       := final
 
 TILE_SETTINGS := $(TILE_DONT_USE) | $(TILE_SYNTH_DONT_USE) | $(TILE_SDC)
 
@@ -87,6 +91,7 @@ $(TILE_STAMPS)/grt.key:       $(TILE_STAMPS)/cts.key
 $(TILE_STAMPS)/route.key:     $(TILE_STAMPS)/grt.key
 $(TILE_STAMPS)/final.key:     $(TILE_STAMPS)/route.key
 $(TILE_STAMPS)/views.key:     $(TILE_STAMPS)/final.key
+$(TILE_STAMPS)/eco.key:       $(TILE_STAMPS)/final.key
 
 .PHONY: TILE_FORCE
 TILE_FORCE:
@@ -134,6 +139,22 @@ $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.key $(TILE_STAMPS)/route.done
 	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-finish do-gds
 	touch $@
 
+# Hold ECO on the routed tile, timed with sign-off's own parasitics of the
+# routed database. It adds delay cells on paths inside the tile only, so the
+# views of the routed tile stand for the ECO database as well.
+$(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.key $(TILE_STAMPS)/final.done
+	signoff run signoff/rqu_tile.toml --only parasitics -D tile_result=$(TILE_RESULTS) \
+	  --out $(TILE_WORK)/eco_parasitics
+	@mkdir -p $(TILE_ECO_RESULTS)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_eco_in.odb
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_eco_in.sdc
+	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
+	  ECO_SPEF_SLOW=$(CURDIR)/$(TILE_WORK)/eco_parasitics/parasitics/SS.spef \
+	  ECO_SPEF_FAST=$(CURDIR)/$(TILE_WORK)/eco_parasitics/parasitics/FF.spef ECO_HOLD_MARGIN=4
+	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
 # One corner a session, so that no view takes another corner's clock-to-output.
 # TIMING_MODEL_VIEW leaves the driving cells out of the SDC, which would
 # otherwise add the clock driver's delay to every arc.
@@ -152,15 +173,20 @@ tile-synth:     $(TILE_STAMPS)/synth.done
 tile-floorplan: $(TILE_STAMPS)/floorplan.done
 tile-gplace:    $(TILE_STAMPS)/gplace.done
 tile-place:     $(TILE_STAMPS)/place.done
-# Views of the placed tile, so that the top can be floorplanned and placed
-# before the tile is routed. Their clock arcs have no tree delay.
-tile-views-place: $(TILE_STAMPS)/place.done
-	@mkdir -p $(TILE_WORK)/views_place
-	for corner in slow fast; do \
+# Early views, so that the top can be floorplanned and placed before the
+# tile is routed. Their clock arcs have no tree delay, so they serve the
+# top's placement and early checks, never its clock tree.
+TILE_EARLY_STAGE ?= 3_place
+TILE_EARLY_STAMP := $(if $(filter 3_3_place_gp,$(TILE_EARLY_STAGE)),gplace,place)
+
+tile-views-early: $(TILE_STAMPS)/$(TILE_EARLY_STAMP).done
+	@mkdir -p $(TILE_WORK)/views_early
+	for corner in slow fast typical; do \
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" run \
-	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_place_$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_early_$$corner \
 	    VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/$(TILE_SDC) TIMING_MODEL_VIEW=1 \
-	    VIEW_ODB=$(CURDIR)/$(TILE_RESULTS)/3_place.odb VIEW_DIR=$(CURDIR)/$(TILE_WORK)/views_place || exit 1; \
+	    VIEW_ODB=$(CURDIR)/$(TILE_RESULTS)/$(TILE_EARLY_STAGE).odb \
+	    VIEW_DIR=$(CURDIR)/$(TILE_WORK)/views_early || exit 1; \
 	done
 
 tile-cts:       $(TILE_STAMPS)/cts.done
@@ -168,8 +194,9 @@ tile-grt:       $(TILE_STAMPS)/grt.done
 tile-route:     $(TILE_STAMPS)/route.done
 tile-final:     $(TILE_STAMPS)/final.done
 tile-views:     $(TILE_STAMPS)/views.done
+tile-eco:       $(TILE_STAMPS)/eco.done
 
-tile: tile-views
+tile: tile-views tile-eco
 
 # =============================================================================
 # Checks and picture

@@ -108,3 +108,5 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 # Filler cells go in after detailed routing. The platform has no metal fill
 # rules (FILL_CONFIG), so no metal fill is drawn.
 export USE_FILL = 0
+
+export PRE_FINAL_REPORT_TCL = $(RQU_TOP_FLOW)/final_rc.tcl
