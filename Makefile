@@ -33,8 +33,8 @@ handoff: tile top
 	cp $(TILE_ECO_RESULTS)/6_final.v $(HANDOFF)/rqu_tile.v
 	cp $(TILE_ECO_RESULTS)/6_final.spef $(HANDOFF)/rqu_tile.spef
 	cp $(TILE_RESULTS)/6_final.sdc $(HANDOFF)/rqu_tile.sdc
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rqu_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rqu_top.v
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/rqu_top.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/rqu_top.v
 	ls -l $(HANDOFF)
 
 # =============================================================================
@@ -57,19 +57,19 @@ own-checks: scan-check slvt-check ir-sum floorplan-check
 scan-check:
 	python3 scripts/scan_shift.py --top rqu_tile --netlist $(TILE_ECO_RESULTS)/6_final.v \
 	  --chains 0-2:clk 3:ring_clk --set scan_en=1 --work build/checks/scan_tile
-	python3 scripts/scan_shift.py --top rqu_top --netlist $(TOP_RESULTS)/6_final.v \
+	python3 scripts/scan_shift.py --top rqu_top --netlist $(TOP_ECO_RESULTS)/6_final.v \
 	  --netlist $(TILE_ECO_RESULTS)/6_final.v --chains 0-35:scan_clk --set scan_en=1 test_mode=1 \
 	  --work build/checks/scan_top
 
 slvt-check:
-	SLVT_DBS="$(TILE_ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb" $(CHECK_OPENROAD) scripts/slvt_share.tcl
+	SLVT_DBS="$(TILE_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb" $(CHECK_OPENROAD) scripts/slvt_share.tcl
 
 ir-sum:
 	python3 scripts/ir_sum.py build/signoff/rqu_tile/report.json build/signoff/rqu_top/report.json
 
 floorplan-check:
 	FLOORPLAN_ODB=$(TILE_ECO_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/floorplan_check.tcl
-	FLOORPLAN_ODB=$(TOP_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+	FLOORPLAN_ODB=$(TOP_ECO_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/floorplan_check.tcl
 
 # The own checks on failing inputs
 scripts-test:

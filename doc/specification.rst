@@ -437,9 +437,9 @@ SIG_W   Instances   Flops  Area (um2)
 ``SIG_W`` is therefore set to 20. Each bit adds about 294 instances, so the
 tile stays about 21% below the estimate at the end of the range. The planned
 size is corrected to about 18,100 instances for the synthesized tile and
-about 145,000 for the eight tiles. The top's own logic is counted in the
-run records, and the unit as a whole is planned at about 160,000 instances
-after placement repair.
+about 145,000 for the eight tiles. The routed unit holds about
+175,000 instances, leaving out taps, fill and decap, as 8 tiles of about
+20,000 and a top of about 15,000, as counted on run T2 of the run records.
 
 The tile side follows from this area and from the growth measured on the
 first routed tile. Scan, placement repair, taps, the clock tree and hold

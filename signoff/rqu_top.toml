@@ -7,11 +7,12 @@ design  = "designs/rqu_top.json"
 
 [vars]
 tile_views = "build/rqu_tile/views"     # the routed tile's views; CI's early check reads earlier ones
+top_result = "build/rqu_top/flow/results/asap7/rqu_top/eco"   # the slew and hold ECO on the routed top
 
 [files]
 synth = "build/rqu_top/flow/results/asap7/rqu_top/base/1_2_yosys.v"
-odb   = "build/rqu_top/flow/results/asap7/rqu_top/base/6_final.odb"
-gds   = "build/rqu_top/flow/results/asap7/rqu_top/base/6_final.gds"
+odb   = "$top_result/6_final.odb"
+gds   = "$top_result/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -54,6 +54,9 @@ step bench_top  signoff run signoff/rqu_top.toml  --only lock,design,bench,cover
 # Tile flow through global placement, with its stop checks
 step tile_flow make tile-ci
 
+# Top through global placement against early tile views, with its early checks
+step top_flow make top-ci
+
 echo
 echo "ci: ${passed} passed, ${failed} failed"
 if ((failed > 0)); then

@@ -218,8 +218,8 @@ tile-check:
 	  CHECK_ODB=$(CURDIR)/$(TILE_CHECK_ODB) CHECK_TARGETS=$(CURDIR)/flow/rqu_tile/targets.tcl
 
 # Small picture of the routed tile from the final report's image
-tile-image: $(TILE_STAMPS)/final.done
-	convert $(TILE_REPORTS)/final_all.webp.png -resize 400x400 -colors 32 PNG8:$(TILE_WORK)/rqu_tile_routed.png
+tile-image: $(TILE_STAMPS)/eco.done
+	convert $(TILE_WORK)/flow/reports/asap7/rqu_tile/eco/final_all.webp.png -resize 400x400 -colors 32 PNG8:$(TILE_WORK)/rqu_tile_routed.png
 
 tile-clean:
 	rm -rf $(TILE_WORK)/flow $(TILE_STAMPS) $(TILE_VIEWS)

@@ -110,3 +110,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export USE_FILL = 0
 
 export PRE_FINAL_REPORT_TCL = $(RQU_TOP_FLOW)/final_rc.tcl
+
+# The tile's layout after its hold ECO is merged into the top's GDS
+RQU_TILE_GDS ?= $(RQU_ROOT)/build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.gds
+export ADDITIONAL_GDS = $(RQU_TILE_GDS)

@@ -3,15 +3,15 @@
 # =============================================================================
 
 .PHONY: top top-synth top-floorplan top-gplace top-place top-cts top-grt top-route \
-        top-final top-sources top-flat top-image top-image-routed top-check top-clean
+        top-final top-eco top-sources top-flat top-image top-image-routed top-ci top-check top-clean
 
-TOP_THREADS  ?= 4
+TOP_THREADS  ?= 8
 TOP_RTL      ?= rtl
 TOP_SDC      ?= constraints/rqu_top_flow.sdc
-TOP_FLAT_SDC ?= constraints/rqu_top_func.sdc
 TOP_WORK    := build/rqu_top
 TOP_STAMPS  := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/flow/results/asap7/rqu_top/base
+TOP_ECO_RESULTS := $(TOP_WORK)/flow/results/asap7/rqu_top/eco
 TOP_REPORTS := $(TOP_WORK)/flow/reports/asap7/rqu_top/base
 TOP_LOGS    := $(TOP_WORK)/flow/logs/asap7/rqu_top/base
 TOP_VIEWS   ?= build/rqu_tile/views
@@ -48,10 +48,14 @@ TOP_INPUTS_place     := flow/scripts/place_repair.tcl flow/scripts/place_reports
 TOP_INPUTS_cts       := flow/scripts/cts_repair.tcl $(TOP_SDC) $(TOP_SDC_COMMON)
 TOP_INPUTS_grt       :=
 TOP_INPUTS_route     :=
-TOP_INPUTS_final     :=
+TOP_INPUTS_eco       := flow/scripts/eco_hold.tcl flow/rqu_top/eco_ring_clock.tcl
+TOP_INPUTS_final     := flow/rqu_top/final_rc.tcl \
+                        build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.gds
 TOP_INPUTS_sources   := flow/rqu_top/bump_sources.tcl
-TOP_INPUTS_flat      := flow/rqu_top/flat_loop.tcl flow/rqu_top/flat_parasitics.tcl \
-                        $(TOP_FLAT_SDC) build/rqu_tile/stamps/place.key
+TOP_INPUTS_flat      := flow/rqu_top/flat_timing.tcl flow/scripts/flat_extract.tcl \
+                        constraints/rqu_top_func.sdc constraints/rqu_top_shift.sdc \
+                        constraints/rqu_top_capture.sdc constraints/rqu_top_common.sdc \
+                        build/rqu_tile/stamps/eco.key
 
 # Sections of config.mk that each stage reads, besides its preamble
 TOP_SECTIONS_synth     := Synthesis
@@ -62,6 +66,7 @@ TOP_SECTIONS_cts       := Clocks
 TOP_SECTIONS_grt       := Routing
 TOP_SECTIONS_route     := Routing
 TOP_SECTIONS_final     := Finishing
+TOP_SECTIONS_eco       := Finishing
 
 TOP_UPSTREAM_floorplan := synth
 TOP_UPSTREAM_gplace    := floorplan
@@ -71,7 +76,8 @@ TOP_UPSTREAM_cts       := place
 TOP_UPSTREAM_grt       := cts
 TOP_UPSTREAM_route     := grt
 TOP_UPSTREAM_final     := route
-TOP_UPSTREAM_flat      := place
+TOP_UPSTREAM_eco       := final
+TOP_UPSTREAM_flat      := eco
 
 TOP_SETTINGS := $(TOP_DONT_USE) | $(TOP_SYNTH_DONT_USE) | $(TOP_SDC)
 
@@ -90,8 +96,9 @@ $(TOP_STAMPS)/cts.key:       $(TOP_STAMPS)/place.key
 $(TOP_STAMPS)/grt.key:       $(TOP_STAMPS)/cts.key
 $(TOP_STAMPS)/route.key:     $(TOP_STAMPS)/grt.key
 $(TOP_STAMPS)/final.key:     $(TOP_STAMPS)/route.key
+$(TOP_STAMPS)/eco.key:       $(TOP_STAMPS)/final.key
 $(TOP_STAMPS)/sources.key:   $(TOP_STAMPS)/floorplan.key
-$(TOP_STAMPS)/flat.key:      $(TOP_STAMPS)/place.key
+$(TOP_STAMPS)/flat.key:      $(TOP_STAMPS)/eco.key
 
 .PHONY: TOP_FORCE
 TOP_FORCE:
@@ -143,6 +150,22 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/route.done
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish do-gds
 	touch $@
 
+# Slew and hold ECO on the routed top, timed with sign-off's own parasitics
+# of the routed database, with its own GDS
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key $(TOP_STAMPS)/final.done
+	signoff run signoff/rqu_top.toml --only parasitics -D top_result=$(TOP_RESULTS) \
+	  --out $(TOP_WORK)/eco_parasitics
+	@mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
+	  ECO_SPEF_SLOW=$(CURDIR)/$(TOP_WORK)/eco_parasitics/parasitics/SS.spef \
+	  ECO_SPEF_FAST=$(CURDIR)/$(TOP_WORK)/eco_parasitics/parasitics/FF.spef ECO_HOLD_MARGIN=6 \
+	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=15 ECO_EDITS=$(CURDIR)/flow/rqu_top/eco_ring_clock.tcl
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
 # The feed points are read back from the grid as built
 $(TOP_STAMPS)/sources.done: $(TOP_STAMPS)/sources.key $(TOP_STAMPS)/floorplan.done
 	set -o pipefail; BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_OUTPUT=$(TOP_WORK)/rqu_top_power.toml \
@@ -151,26 +174,38 @@ $(TOP_STAMPS)/sources.done: $(TOP_STAMPS)/sources.key $(TOP_STAMPS)/floorplan.do
 	cp $(TOP_WORK)/rqu_top_power.toml $(TOP_SOURCES)
 	touch $@
 
-# Flat timing of the paths that cross the tile boundary, from each level's
-# placed netlist and placement parasitics
-TOP_FLAT      := $(TOP_WORK)/flat
-TOP_TILE_ODB  := build/rqu_tile/flow/results/asap7/rqu_tile/base/3_place.odb
-TOP_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-TOP_LIBS       = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT, \
-                   $(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*)))
+# Flat timing of both levels in every mode, from each level's routed
+# netlist and extracted parasitics. The tile's own worst hold at FF comes
+# from its sign-off report, and is printed beside the flat figure.
+TOP_FLAT        := $(TOP_WORK)/flat
+TOP_TILE_ODB    := build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.odb
+TOP_TILE_REPORT ?= build/signoff/rqu_tile/report.json
+TOP_FLAT_MODES  := func shift capture
+TOP_LIB_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_LIBS         = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT, \
+                     $(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*)))
 
-$(TOP_STAMPS)/flat.done: $(TOP_STAMPS)/flat.key $(TOP_STAMPS)/place.done
+$(TOP_STAMPS)/flat.done: $(TOP_STAMPS)/flat.key $(TOP_STAMPS)/eco.done
 	@mkdir -p $(TOP_FLAT)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqu_top/flat_parasitics.tcl RUN_LOG_NAME_STEM=flat_top \
-	  FLAT_ODB=$(CURDIR)/$(TOP_RESULTS)/3_place.odb \
+	rm -f $(TOP_FLAT)/rqu_top.v $(TOP_FLAT)/rqu_top.spef $(TOP_FLAT)/rqu_tile.v $(TOP_FLAT)/rqu_tile.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flat_extract.tcl RUN_LOG_NAME_STEM=flat_top \
+	  FLAT_ODB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.odb \
 	  FLAT_NETLIST=$(CURDIR)/$(TOP_FLAT)/rqu_top.v FLAT_SPEF=$(CURDIR)/$(TOP_FLAT)/rqu_top.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rqu_top/flat_parasitics.tcl RUN_LOG_NAME_STEM=flat_tile \
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flat_extract.tcl RUN_LOG_NAME_STEM=flat_tile \
 	  FLAT_ODB=$(CURDIR)/$(TOP_TILE_ODB) \
 	  FLAT_NETLIST=$(CURDIR)/$(TOP_FLAT)/rqu_tile.v FLAT_SPEF=$(CURDIR)/$(TOP_FLAT)/rqu_tile.spef
-	set -o pipefail; FLAT_DIR=$(TOP_FLAT) FLAT_SDC=$(TOP_FLAT_SDC) FLAT_REPORT=$(TOP_WORK)/flat_loop.txt \
-	  FLAT_SLOW_LIBS="$(call TOP_LIBS,SS)" FLAT_FAST_LIBS="$(call TOP_LIBS,FF)" \
-	  sta -no_splash -threads $(TOP_THREADS) -exit flow/rqu_top/flat_loop.tcl 2>&1 | tee $(TOP_WORK)/flat_loop.log
-	cat $(TOP_WORK)/flat_loop.txt | head -9
+	@tile_hold=$$(jq -e '[.figures | to_entries[] | select(.key | test("^hold_slack_.*_FF_ns$$")) | .value] | min * 1000' \
+	    $(TOP_TILE_REPORT)) || { echo "rqu_top: no FF hold figure in $(TOP_TILE_REPORT)"; exit 1; }; \
+	  failed=0; \
+	  for mode in $(TOP_FLAT_MODES); do \
+	    FLAT_MODE=$$mode FLAT_SDC=constraints/rqu_top_$$mode.sdc FLAT_DIR=$(TOP_FLAT) \
+	    FLAT_REPORT=$(TOP_FLAT)/$$mode.txt FLAT_TILE_HOLD_PS=$$tile_hold \
+	    FLAT_SLOW_LIBS="$(call TOP_LIBS,SS)" FLAT_FAST_LIBS="$(call TOP_LIBS,FF)" \
+	      sta -no_splash -threads $(TOP_THREADS) -exit flow/rqu_top/flat_timing.tcl >$(TOP_FLAT)/$$mode.log 2>&1 \
+	      || failed=1; \
+	    grep -E '^(PASS|FAIL)  |^flat_timing' $(TOP_FLAT)/$$mode.log | grep -v '^PASS  link_'; \
+	  done; \
+	  exit $$failed
 	touch $@
 
 top-synth:     $(TOP_STAMPS)/synth.done
@@ -181,14 +216,23 @@ top-cts:       $(TOP_STAMPS)/cts.done
 top-grt:       $(TOP_STAMPS)/grt.done
 top-route:     $(TOP_STAMPS)/route.done
 top-final:     $(TOP_STAMPS)/final.done
+top-eco:       $(TOP_STAMPS)/eco.done
 top-sources:   $(TOP_STAMPS)/sources.done
 top-flat:      $(TOP_STAMPS)/flat.done
 
-top: top-place top-sources top-flat
+top: top-final top-eco top-sources top-flat
 
 # =============================================================================
 # Checks and picture
 # =============================================================================
+
+# CI stage: the top through global placement against the early tile views,
+# and the early sign-off checks
+top-ci:
+	$(MAKE) --no-print-directory tile-views-early TILE_EARLY_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory top-gplace TOP_VIEWS=build/rqu_tile/views_early
+	signoff run signoff/rqu_top.toml --early $(TOP_RESULTS)/3_3_place_gp.odb \
+	  -D tile_views=build/rqu_tile/views_early --out build/signoff/ci_early_top
 
 TOP_CHECK_ODB ?= $(TOP_RESULTS)/3_place.odb
 top-check:

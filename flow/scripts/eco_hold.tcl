@@ -24,10 +24,18 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Edits of the level's own, ahead of repair
+if { [info exists ::env(ECO_EDITS)] } {
+  source $::env(ECO_EDITS)
+}
+
 # The HB delay cells are barred by the platform's list and freed for hold
 # alone. The margin covers the gap between the estimate of new wires and
 # sign-off's extraction.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

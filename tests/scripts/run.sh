@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 groups=${*:-scan slvt ir floorplan}
-out=build/h2/tests
+out=${TESTS_OUT:-build/h2/tests}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
@@ -199,6 +199,55 @@ if [[ " $groups " == *" floorplan "* ]]; then
 
   if have floorplan_top "$top_odb"; then
     expect_pass floorplan_top env FLOORPLAN_ODB="$top_odb" "${openroad_run[@]}" scripts/floorplan_check.tcl
+  fi
+fi
+
+# =============================================================================
+# Flat timing
+# =============================================================================
+
+# The tile's SPEF is swapped for one without nets, which must fail the
+# annotation items. A top without a routed database is estimated from its
+# placement, which is a trial figure only.
+if [[ " $groups " == *" flat "* ]]; then
+  flat=$out/flat
+  flat_bad=$out/flat_empty_tile
+  mkdir -p "$flat" "$flat_bad"
+  flat_top_odb=$top_odb
+  flat_estimate=0
+  if [[ -z ${TOP_ODB:-} && ! -f $flat_top_odb ]]; then
+    flat_top_odb=$top_results/4_cts.odb
+    flat_estimate=1
+  fi
+  echo "flat timing top: $flat_top_odb (estimated parasitics: $flat_estimate)"
+  orfs=(make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/rqu_top/config.mk"
+        WORK_HOME="$PWD/$out/orfs" NUM_CORES=1 run RUN_SCRIPT="$PWD/flow/scripts/flat_extract.tcl")
+  flat_libs() {
+    for group in AO INVBUF OA SEQ SIMPLE; do
+      for vt in LVT SLVT; do
+        ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_$1_nldm_*
+      done
+    done | tr '\n' ' '
+  }
+  flat_run=(env FLAT_MODE=func FLAT_SDC=constraints/rqu_top_func.sdc FLAT_TILE_HOLD_PS=${FLAT_TILE_HOLD_PS:-0}
+            FLAT_SLOW_LIBS="$(flat_libs SS)" FLAT_FAST_LIBS="$(flat_libs FF)"
+            sta -no_splash -threads 1 -exit flow/rqu_top/flat_timing.tcl)
+
+  rm -f "$flat"/rqu_t*.v "$flat"/rqu_t*.spef
+  if have flat "$tile_results/6_final.odb" "$flat_top_odb" &&
+     "${orfs[@]}" RUN_LOG_NAME_STEM=flat_tile FLAT_ODB="$PWD/$tile_results/6_final.odb" \
+       FLAT_NETLIST="$PWD/$flat/rqu_tile.v" FLAT_SPEF="$PWD/$flat/rqu_tile.spef" >"$out/flat_extract_tile.log" 2>&1 &&
+     "${orfs[@]}" RUN_LOG_NAME_STEM=flat_top FLAT_ODB="$PWD/$flat_top_odb" FLAT_ESTIMATE=$flat_estimate \
+       FLAT_NETLIST="$PWD/$flat/rqu_top.v" FLAT_SPEF="$PWD/$flat/rqu_top.spef" >"$out/flat_extract_top.log" 2>&1 &&
+     have flat "$flat/rqu_tile.v" "$flat/rqu_tile.spef" "$flat/rqu_top.v" "$flat/rqu_top.spef"; then
+    expect_pass flat_func env FLAT_DIR="$flat" FLAT_REPORT="$flat/func.txt" "${flat_run[@]}"
+
+    cp "$flat/rqu_tile.v" "$flat/rqu_top.v" "$flat/rqu_top.spef" "$flat_bad/"
+    cp tests/cases/flat_empty_tile.spef "$flat_bad/rqu_tile.spef"
+    expect_fail flat_func_empty_tile_spef parasitics_slow \
+      env FLAT_DIR="$flat_bad" FLAT_REPORT="$flat_bad/func.txt" "${flat_run[@]}"
+  elif [[ -f $tile_results/6_final.odb && -f $flat_top_odb ]]; then
+    result fail flat "extraction failed, see $out/flat_extract_*.log"
   fi
 fi
 
