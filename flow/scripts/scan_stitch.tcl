@@ -174,7 +174,7 @@ proc ::scan_drive_output { block name net } {
   $sink disconnect
 
   # Synthesis may tie the port with no buffer between. The chain's tail then
-  # gets a port buffer of its own, placed at the pin.
+  # gets a port buffer of its own, placed in the core beside the pin.
   if { $sink == $bterm } {
     set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set label [string map {"\[" _ "\]" ""} $name]
@@ -182,8 +182,11 @@ proc ::scan_drive_output { block name net } {
     set port_net [odb::dbNet_create $block "${label}_port"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
-    set box [$bterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
+    set box  [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }]
+    set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net $port_net
   }
