@@ -457,3 +457,11 @@ The limit of 3% at 1.25 times the workload's power is 2.4% at its own power.
 It is shared as 0.4% in the tile and 2.0% at the top. The project's own script
 adds the worst drop of each level per rail, reports the location, and checks
 the sum against the limit.
+
+11. RTL Freeze
+==============
+
+The RTL is frozen at commit 7cb3498, which holds ``SIG_W`` 20 and the last
+change of the lockstep assertion in ``rqu_top``. Both levels were routed and
+signed off from that RTL. A later RTL change needs a reason from a report, a
+review or a failing test, and is listed with it in the run records.

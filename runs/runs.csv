@@ -13,3 +13,7 @@ T2-tile,rqu_tile,7cb3498,final,0.0,0.0,,0,0,,,,worst setup +15.4 ps
 T2-tile,rqu_tile,7cb3498,signoff,0.0,0.0,-0.5,0,0,,2747.5,,fails slack: hold -0.5 ps at FF on 2 scan inputs
 T2-top,rqu_top,7cb3498,cts,-2.6,-2.6,9.7,,,13992,40534.3,49.97,routed tile views
 T2-top,rqu_top,7cb3498,grt,0.0,0.0,10.0,0,,,,,955 more hold buffers
+T2-top,rqu_top,ef78541,signoff,0.0,,-21.4,0,0,14963,2244.9,50.06,before the ECO: slew 61 pins at SS and hold at drain inputs; runs/rqu_top_routed.rst
+T2-tile,rqu_tile,01d3168,signoff,0.0,0.0,3.5,0,0,20001,2751.6,61.85,after the hold ECO (40 cells): SIGNOFF PASS
+T2-top,rqu_top,ef78541,eco1 signoff,-2.4,,-14.5,0,0,,2259.6,,slew 25 pins at SS; setup -2.4 and hold -7.1 ps at SS on drain inputs
+T2-top,rqu_top,aee379c,eco2 signoff,-71.3,,-15.3,0,0,,,,slew 13 pins at SS; drain-port registers far from their pins; signoff/pending

@@ -75,8 +75,8 @@ foreach index {0 1 2 3 4 5 6 7} {
     lappend tiles u_tile$index
   }
 }
-set extra [expr { [llength [get_cells -quiet u_tile*]] - 8 }]
-item link_tile_count [expr { $extra == 0 }] "[llength [get_cells -quiet u_tile*]] tile instances, 8 expected"
+set tile_count [llength [get_cells -quiet -filter "ref_name == rqu_tile" *]]
+item link_tile_count [expr { $tile_count == 8 }] "$tile_count tile instances, 8 expected"
 
 # -----------------------------------------------------------------------------
 # Constraints
@@ -185,8 +185,15 @@ foreach {group pins} $groups {
 # The stand-alone figure is the tile's own worst hold slack at the fast
 # corner, for comparison only
 set alone_ps $::env(FLAT_TILE_HOLD_PS)
+# In capture scan_en is 0 and every SI input is ignored, so only D and the
+# clock-gate enables are endpoints there
 foreach tile $tiles {
-  check_paths "$tile, hold inside" tile_hold_$tile min fast $alone_ps -to [get_cells $tile/*]
+  if { $::env(FLAT_MODE) == "capture" } {
+    set endpoints [concat [get_pins -quiet $tile/*/D] [get_pins -quiet $tile/*/ENA]]
+  } else {
+    set endpoints [get_cells $tile/*]
+  }
+  check_paths "$tile, hold inside" tile_hold_$tile min fast $alone_ps -to $endpoints
 }
 
 # -----------------------------------------------------------------------------

@@ -36,6 +36,9 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 }
+if { [info exists ::env(ECO_REPAIR_SETUP)] && $::env(ECO_REPAIR_SETUP) } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

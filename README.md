@@ -10,32 +10,56 @@ for a 0.943 ns core clock at SS, as eight hardened `rqu_tile` partitions
 constraints in `doc/constraints.rst` and the review findings in
 `doc/design_review.rst`.
 
-![Placed top level: eight tiles beside the spine](runs/pictures/rqu_top_placed.png)
+![Routed top level: eight tiles beside the spine](runs/pictures/rqu_top_routed.png)
 
-The design is **not signed off**. Both levels are placed; routing, GDS and
-the full sign-off runs have not been made yet.
+## Status
+
+The design is **not signed off**. Both levels are routed to GDS and have
+been through the full `signoff run` in both modes. The top fails two checks,
+listed in `signoff/pending` with their figures: a setup miss of 71 ps and a
+hold miss of 15 ps on two drain inputs, and a slew miss on 13 pins of the
+same wires. Every other check of the top passes, DRC, LVS and IR drop
+among them.
+
+The tile gives **SIGNOFF PASS** in both modes (`signoff run
+signoff/rqu_tile.toml`, run T2 with its hold ECO, recorded in
+`runs/signoff.csv`). The signed-off tile was built by the flow of commit
+01d3168. Commit aee379c later moved the four scan-out port buffers that
+stitching adds into the core at global placement, which the CI floorplan
+check needed, and the tile has not been rebuilt with that change since.
 
 ## Targets and measured figures
 
-The figures below come from the work tree of commit d5e2714 and the runs named.
-Placement figures are from `make tile-place` and `make top-place`
-(ORFS reports `3_place_summary.txt`), with placement parasitics estimated.
+Figures come from run T2 of both levels in `runs/runs.csv` and from their
+sign-off reports. The tile was made with the flow of commit 01d3168. The top
+was routed with the flow of commit 7cb3498 and its ECO rounds and flat check
+come from the commit that last changed this table, which also holds its
+second ECO round and the capture endpoints of the flat check.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Row rate | 64 cycles a tile | 64 | bench `test=workload`, `signoff --only bench` |
+| Row rate | 64 cycles a tile | 64 | bench `test=workload` |
 | Latency | at most 13 cycles | 10 | every bench run |
-| Bench runs | pass at both levels | 12 of 12 pass | `signoff --only lock,design,bench` |
-| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `signoff --only mutants` |
-| Tile instances | about 23,000 | 16,685 synthesized, 16,449 placed (SIG_W 16) | runs/rqu_tile_synthesis.rst |
-| Tile placed setup slack at SS | about -47 ps or better | +77.9 ps | tile placement |
-| Tile utilization | 62% | 58.3% at placement | tile placement |
-| Top placed reg-to-reg slack at SS | about -47 ps or better | +239 ps | top placement |
-| Top placed port and crossing slack | no worse than -47 ps | -1,075 ps (open, see below) | top placement |
-| Exponent loop, flat, at SS / FF | positive | +466 ps setup, +38 ps hold | `flow/rqu_top/flat_loop.tcl` |
-| Estimated wirelength per cell | reported | tile 2.69 um, top 47.5 um | placement HPWL |
-| Repair buffers | reported | tile 619, top 3,511 | placement |
-| IR drop, SLVT share, DRC, LVS | see the specification | not run | |
+| Bench runs | pass at both levels | 12 of 12 pass, RTL and both netlists | `signoff` bench and gatesim |
+| Coverage | 90% lines and branches | tile 100/100%, top 100/99.0% | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 | tile 28 of 30, 20 of 20; top 30 of 30, 20 of 20 | `signoff` mutants |
+| Tile setup / hold | 0 or better | +14.1 ps at SS / +3.5 ps at FF | tile sign-off, T2 ECO |
+| Top setup / hold | 0 or better | -71.3 ps at SS (1 endpoint) / -15.3 ps at SS in shift (open) | top sign-off after 2 ECO rounds |
+| Top slew | at most 0.32 ns | 0.433 ns on 13 pins at SS (open) | top sign-off |
+| Tile utilization | 62%, square | 61.85%, 69.12 um square | `scripts/floorplan_check.tcl` |
+| Top channels | at most 10 um | 9.02 um widest | `scripts/floorplan_check.tcl` |
+| Instances | about 197,000 planned | 174,971 (tile 20,001, top 14,963) | `scripts/slvt_share.tcl` |
+| SLVT share | at most 32% | 0.43% of the unit | `scripts/slvt_share.tcl` |
+| IR drop, sum of levels | 2.4% at 1.0x power | VDD 0.99%, VSS 1.01% | `scripts/ir_sum.py` on both sign-off reports |
+| Power over the workload | reported | tile 13.8 mW, unit 134.2 mW at TT | `signoff` power |
+| Scan chains | shift through every chain | all 36 top chains (163 to 920 flops) and the 4 tile chains pass | `scripts/scan_shift.py` |
+| Exponent loop, flat | positive | +248.4 ps setup at SS, +51.2 ps hold at FF | `flow/rqu_top/flat_timing.tcl` |
+| Tile clk to ring_clk skew in test | at most 60 ps | 53.1 ps worst (tile 7, SS) | `flow/rqu_top/flat_timing.tcl`, capture |
+| Capture hold, ring shadows | positive | +14.9 ps worst (tile 7) | `flow/rqu_top/flat_timing.tcl`, capture |
+| Routing and DRC | no violation | 0 at both levels | `signoff` routing and drc |
+
+The SIG_W sizing and the first routed tile are recorded in
+`runs/rqu_tile_synthesis.rst` and `runs/rqu_tile_trial.rst`.
 
 ## Test command
 
@@ -44,37 +68,62 @@ make ci
 ```
 
 `.ci/run` installs what it needs and runs it. It runs the model tests, the
-sequencer's tile-count wrap test, `signoff run --only lock,design,bench` at
-both levels, and `make tile-ci`, which takes the tile through global
-placement with its stop checks, the floorplan target check and
-`signoff run --early` on the placed tile. The installed `signoff` command
-is required: it is the project's sign-off, and only SIGNOFF PASS is signed
-off. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD, Verilator and
-Icarus Verilog are required as well.
+sequencer's tile-count wrap test, the four-state reset simulation,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+tile through global placement with its stop checks, the floorplan target
+check and `signoff run --early`, and the top through global placement
+against early tile views with `signoff run --early`. The installed `signoff`
+command is required: it is the project's sign-off, and only SIGNOFF PASS is
+signed off. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD,
+Verilator and Icarus Verilog are required as well, and ImageMagick for the
+pictures.
+
+## Build and sign-off
+
+`make` builds the tile (through its hold ECO and its views, written one
+corner a session), the top (through its two ECO rounds, the bump feed points
+and the flat timing check) and the hand-off folder `build/handoff`. `make
+signoff` then runs `signoff run --record` on both levels and the project's
+own checks (`make own-checks`: scan shift, SLVT share, IR sum and the final
+floorplan check). `make scripts-test` runs those checks on failing inputs
+from `tests/cases/`. Each flow stage reruns only when the content of its
+inputs changes.
 
 ## Closed
 
-- Specification, interface, numerics and review tables.
-- Bit-exact reference model with 41 hand-computed tests.
-- Full-size RTL of both levels; the testbench passes all twelve runs at both
-  levels.
-- Constraints of both levels and modes; early sign-off passes at both levels.
-- Both levels placed; the tile meets its placed timing target.
+- Specification, interface, numerics, constraints and review documents.
+- Bit-exact reference model, full-size RTL (SIG_W 20) and the self-checking
+  testbench, with coverage and mutants in CI.
+- Both levels routed to GDS; the tile signed off in both modes.
+- Own checks: scan shift simulation, four-state reset simulation, SLVT
+  share, IR sum, floorplan and channel check, flat timing in func, shift
+  and capture.
 
 ## Open
 
-- `SIG_W`: 20 brings the tile nearest 23,000 instances (18,080
-  synthesized), but the package still sets 16. The planned tile size also
-  needs correcting in the specification, since even 20 leaves the tile about
-  21% below the estimate.
-- Top placement: the worst paths are the tiles' `scan_out` ports, timed from
-  tile views written before the chains were stitched, and `scan_en` fan-out.
-  Their budgets and the views must be redone before the top meets the 5%
-  target.
-- Mutant survivors: two low product bits (stage-4 product of `u_tile6` and
-  a partial-product row in `u_tile2`). Directed tie rows in every lane are
-  planned but not in the vectors yet.
-- Mutants and `signoff run --early` on the top are not yet in CI.
-- Not built yet: clock trees, routing, GDS, full sign-off in both modes,
-  scan shift simulation, four-state simulation, IR sum, SLVT share script,
-  flat capture hold check, coverage, and the hand-off views of the Makefile.
+- Top timing and slew on drain inputs (`signoff/pending`). The drain-port
+  registers of slices 4 to 7 were placed 114 to 248 um from their pins at
+  the south edge, against the 30 um planned for stage 1. Two ECO rounds moved
+  the misses but cannot shorten the wires. The fix is a placement region for
+  the drain-port registers at the south end of the spine, and a new top run.
+- The tile has not been rebuilt with commit aee379c (scan-out buffers placed
+  in the core at stitching), so `make` from a clean checkout gives a tile
+  that has not itself been through sign-off.
+- Two tile mutants survive (a bit of the alignment mask and bit 0 of the
+  no-exponent constant in the lane maximum). The bars pass, but no test
+  catches them yet.
+- The top floorplan targets of `make top-check` still hold the die of an
+  earlier tile size, and that check is not in CI. `scripts/floorplan_check.tcl`
+  is the one run on the final top.
+- The flat check in shift holds `scan_en` at 1 on the flip-flops' SE pins
+  rather than at the port, because OpenSTA passes no edge through a clock gate
+  whose SE is held at 1. In capture it leaves the SI pins out, which scan_en
+  0 makes don't-care.
+- The ECO rounds rebuild their databases but not their tile views. The
+  tile's ECO adds delay cells on paths inside the tile only, and the views
+  are from the routed tile before it.
+
+## RTL freeze
+
+The RTL is frozen at commit 7cb3498 (specification, section 11). Later RTL
+changes need a reason from a report, a review or a failing test.
