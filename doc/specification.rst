@@ -439,7 +439,7 @@ tile stays about 21% below the estimate at the end of the range. The planned
 size is corrected to about 18,100 instances for the synthesized tile and
 about 145,000 for the eight tiles. The routed unit holds about
 175,000 instances, leaving out taps, fill and decap, as 8 tiles of about
-20,000 and a top of about 15,000, as counted on run T2 of the run records.
+20,000 and a top of about 15,600, as counted on run T2 of the run records.
 
 The tile side follows from this area and from the growth measured on the
 first routed tile. Scan, placement repair, taps, the clock tree and hold

@@ -15,11 +15,10 @@ constraints in `doc/constraints.rst` and the review findings in
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS and have
-been through the full `signoff run` in both modes. The top fails two checks,
-listed in `signoff/pending` with their figures: a setup miss of 71 ps and a
-hold miss of 15 ps on two drain inputs, and a slew miss on 13 pins of the
-same wires. Every other check of the top passes, DRC, LVS and IR drop
-among them.
+been through the full `signoff run` in both modes. The top gives SIGNOFF
+OPEN: 28 checks pass, DRC, LVS and IR drop among them, and two stand in
+`signoff/pending` with their figures, a setup miss of 71 ps and a hold miss
+of 15 ps on two drain inputs, and a slew miss on 13 pins of the same wires.
 
 The tile gives **SIGNOFF PASS** in both modes (`signoff run
 signoff/rqu_tile.toml`, run T2 with its hold ECO, recorded in
@@ -48,10 +47,10 @@ second ECO round and the capture endpoints of the flat check.
 | Top slew | at most 0.32 ns | 0.433 ns on 13 pins at SS (open) | top sign-off |
 | Tile utilization | 62%, square | 61.85%, 69.12 um square | `scripts/floorplan_check.tcl` |
 | Top channels | at most 10 um | 9.02 um widest | `scripts/floorplan_check.tcl` |
-| Instances | about 197,000 planned | 174,971 (tile 20,001, top 14,963) | `scripts/slvt_share.tcl` |
+| Instances | about 197,000 planned | 175,615 (tile 20,001, top 15,607) | `scripts/slvt_share.tcl` |
 | SLVT share | at most 32% | 0.43% of the unit | `scripts/slvt_share.tcl` |
-| IR drop, sum of levels | 2.4% at 1.0x power | VDD 0.99%, VSS 1.01% | `scripts/ir_sum.py` on both sign-off reports |
-| Power over the workload | reported | tile 13.8 mW, unit 134.2 mW at TT | `signoff` power |
+| IR drop, sum of levels | 2.4% at 1.0x power | VDD 1.00%, VSS 1.00% | `scripts/ir_sum.py` on both sign-off reports |
+| Power over the workload | reported | tile 13.8 mW, unit 134.4 mW at TT | `signoff` power |
 | Scan chains | shift through every chain | all 36 top chains (163 to 920 flops) and the 4 tile chains pass | `scripts/scan_shift.py` |
 | Exponent loop, flat | positive | +248.4 ps setup at SS, +51.2 ps hold at FF | `flow/rqu_top/flat_timing.tcl` |
 | Tile clk to ring_clk skew in test | at most 60 ps | 53.1 ps worst (tile 7, SS) | `flow/rqu_top/flat_timing.tcl`, capture |
