@@ -17,3 +17,4 @@ T2-top,rqu_top,ef78541,signoff,0.0,,-21.4,0,0,14963,2244.9,50.06,before the ECO:
 T2-tile,rqu_tile,01d3168,signoff,0.0,0.0,3.5,0,0,20001,2751.6,61.85,after the hold ECO (40 cells): SIGNOFF PASS
 T2-top,rqu_top,ef78541,eco1 signoff,-2.4,,-14.5,0,0,,2259.6,,slew 25 pins at SS; setup -2.4 and hold -7.1 ps at SS on drain inputs
 T2-top,rqu_top,aee379c,eco2 signoff,-71.3,,-15.3,0,0,,,,slew 13 pins at SS; drain-port registers far from their pins; signoff/pending
+T3-tile,rqu_tile,aee379c,eco signoff,0.0,0.0,4.1,0,0,20001,2737.2,61.53,rebuilt from the committed flow; hold ECO 16 cells; SIGNOFF PASS (+13.0 ps setup SS); views from the ECO database

@@ -3,19 +3,19 @@ rqu_tile,bench_drain_cycles,64
 rqu_tile,bench_latency_cycles,10
 rqu_tile,bench_workload_end_ns,1376.31
 rqu_tile,bench_workload_start_ns,411.62
-rqu_tile,cell_area_um2,2751.58
+rqu_tile,cell_area_um2,2737.16
 rqu_tile,core_area_um2,4483.64
 rqu_tile,die_area_um2,4777.57
 rqu_tile,excepted_endpoints,260
 rqu_tile,exceptions,4
-rqu_tile,hold_slack_ns,0.003452
+rqu_tile,hold_slack_ns,0.004061
 rqu_tile,max_delays_ns,0.943
 rqu_tile,period_ns,0.943
-rqu_tile,power_mw,13.8319
-rqu_tile,setup_slack_ns,0.014094
+rqu_tile,power_mw,13.8312
+rqu_tile,setup_slack_ns,0.012992
 rqu_tile,synth_cells,18080
 rqu_tile,timed_endpoints,9724
-rqu_tile,wire_length_um,66576
+rqu_tile,wire_length_um,66082.7
 rqu_top,bench_drain_cycles,64
 rqu_top,bench_latency_cycles,10
 rqu_top,bench_workload_end_ns,1376.31

@@ -22,6 +22,16 @@ name = "shift"
 sdc  = ["constraints/rqu_tile_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Tile testbench at the tile's own ports, beside the top-level bench
+# -----------------------------------------------------------------------------
+
+[[extra_bench]]
+top       = "rqu_tile_tb"
+files     = ["tb/rqu_tile_tb.sv"]
+timescale = "1ns/10fs"
+plusargs  = ["+test=tile"]
+
+# -----------------------------------------------------------------------------
 # Timing: crossing bound, drivers, loads and the tile's own port budgets
 # -----------------------------------------------------------------------------
 

@@ -11,7 +11,6 @@ TILE_WORK    := build/rqu_tile
 TILE_STAMPS  := $(TILE_WORK)/stamps
 TILE_VIEWS   := $(TILE_WORK)/views
 TILE_RESULTS := $(TILE_WORK)/flow/results/asap7/rqu_tile/base
-TILE_VIEW_STAGE := 6_final
 TILE_ECO_RESULTS := $(TILE_WORK)/flow/results/asap7/rqu_tile/eco
 TILE_REPORTS := $(TILE_WORK)/flow/reports/asap7/rqu_tile/base
 
@@ -70,7 +69,7 @@ TILE_UPSTREAM_cts       := place
 TILE_UPSTREAM_grt       := cts
 TILE_UPSTREAM_route     := grt
 TILE_UPSTREAM_final     := route
-TILE_UPSTREAM_views     := final
+TILE_UPSTREAM_views     := eco
 TILE_UPSTREAM_eco       := final
 
 TILE_SETTINGS := $(TILE_DONT_USE) | $(TILE_SYNTH_DONT_USE) | $(TILE_SDC)
@@ -90,7 +89,7 @@ $(TILE_STAMPS)/cts.key:       $(TILE_STAMPS)/place.key
 $(TILE_STAMPS)/grt.key:       $(TILE_STAMPS)/cts.key
 $(TILE_STAMPS)/route.key:     $(TILE_STAMPS)/grt.key
 $(TILE_STAMPS)/final.key:     $(TILE_STAMPS)/route.key
-$(TILE_STAMPS)/views.key:     $(TILE_STAMPS)/final.key
+$(TILE_STAMPS)/views.key:     $(TILE_STAMPS)/eco.key
 $(TILE_STAMPS)/eco.key:       $(TILE_STAMPS)/final.key
 
 .PHONY: TILE_FORCE
@@ -140,8 +139,7 @@ $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.key $(TILE_STAMPS)/route.done
 	touch $@
 
 # Hold ECO on the routed tile, timed with sign-off's own parasitics of the
-# routed database. It adds delay cells on paths inside the tile only, so the
-# views of the routed tile stand for the ECO database as well.
+# routed database. The views, netlist and GDS are all taken from its result.
 $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.key $(TILE_STAMPS)/final.done
 	signoff run signoff/rqu_tile.toml --only parasitics -D tile_result=$(TILE_RESULTS) \
 	  --out $(TILE_WORK)/eco_parasitics
@@ -155,18 +153,18 @@ $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.key $(TILE_STAMPS)/final.done
 	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
+# Views of the database after the hold ECO, the one whose GDS is handed off.
 # One corner a session, so that no view takes another corner's clock-to-output.
 # TIMING_MODEL_VIEW leaves the driving cells out of the SDC, which would
 # otherwise add the clock driver's delay to every arc.
-$(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.key $(TILE_STAMPS)/final.done
-	@mkdir -p $(TILE_VIEWS) build/handoff
+$(TILE_STAMPS)/views.done: $(TILE_STAMPS)/views.key $(TILE_STAMPS)/eco.done
+	@mkdir -p $(TILE_VIEWS)
 	for corner in slow fast typical; do \
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/$(TILE_SDC) TIMING_MODEL_VIEW=1 \
-	    VIEW_ODB=$(CURDIR)/$(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb VIEW_DIR=$(CURDIR)/$(TILE_VIEWS) || exit 1; \
+	    VIEW_ODB=$(CURDIR)/$(TILE_ECO_RESULTS)/6_final.odb VIEW_DIR=$(CURDIR)/$(TILE_VIEWS) || exit 1; \
 	done
-	touch build/handoff/tile_views_ready
 	touch $@
 
 tile-synth:     $(TILE_STAMPS)/synth.done

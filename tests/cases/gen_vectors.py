@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# gen_vectors.py : Golden vectors for the RQU top-level testbench
+# gen_vectors.py : Golden vectors for the RQU testbenches
 # =============================================================================
 
 import argparse
@@ -314,6 +314,58 @@ def saturating_all_block(rnd, scales):
             continue
         block.append(fp32(rnd.getrandbits(1), field, fraction))
     return block
+
+
+# Leading eight product bits: the bare hidden bit, then one set bit below it
+LEADING = [0x80] + [0x80 | 1 << bit for bit in range(7)]
+
+
+def exact_significand(scale, leading):
+    # Rounded significand whose product with the scale has these eight leading
+    # bits and nothing below them, with the product carry
+    significand = 0x80 | scale & 0x7F
+    for carry in (0, 1):
+        value, rest = divmod(leading << (PRODUCT_W - 9 + carry), significand)
+        if not rest and SIGNIFICAND_LOW <= value < 2 * SIGNIFICAND_LOW:
+            return value, carry
+    return None
+
+
+def lone_sticky_scales():
+    # A scale significand of 1.0 gives every leading pattern exactly. Only the
+    # scale exponent and sign vary.
+    return [bf16((channel >> 1) & 1, 124 + channel % 7, 0) for channel in range(CHANNELS)]
+
+
+def lone_sticky_block(scales, fmt, rotation, top):
+    # Lane top holds the block maximum at emax, so the shared exponent is 0.
+    # Every other lane is aligned by a shift of 7, where the guard is the hidden
+    # bit and rounding rests on the one set bit of the shift mask, if any. The
+    # pattern moves with the lane and the rotation.
+    spec = model.FORMATS[fmt]
+    emin = 0 if spec.emin is None else spec.emin
+    block = []
+    for lane, scale in enumerate(scales):
+        if lane == top:
+            value, carry, target = SIGNIFICAND_LOW, 0, spec.emax
+        else:
+            found = exact_significand(scale, LEADING[(lane + rotation) % len(LEADING)])
+            assert found, f"scale {scale:04x} cannot give a lone sticky bit"
+            value, carry = found
+            target = emin - spec.fraction - 1
+        field = target - scale_exponent(scale) - carry + 127
+        assert 1 <= field <= 254
+        block.append(fp32((lane ^ rotation) & 1, field, (value - SIGNIFICAND_LOW) << (24 - model.SIG_W)))
+    return block
+
+
+def lone_sticky_tile(fmt):
+    config = Config(lone_sticky_scales(), fmt)
+    rows = []
+    for row in range(TILE_ROWS):
+        rows.append(lone_sticky_block(config.scales[:BLOCK], fmt, row, row % BLOCK)
+                    + lone_sticky_block(config.scales[BLOCK:], fmt, row + 3, (row + 17) % BLOCK))
+    return config, rows
 
 
 def directed_rows(rnd, scales, fmt):
@@ -661,6 +713,12 @@ def test_format(name, fmt, seed):
         index = test.config(config)
         test.program(index)
         test.tile(index, rows)
+
+    # Last, a tile that takes no random draw, with one sticky bit per lane
+    config, rows = lone_sticky_tile(fmt)
+    index = test.config(config)
+    test.program(index)
+    test.tile(index, rows)
     return test
 
 
@@ -798,6 +856,159 @@ def all_tests():
 
 
 # =============================================================================
+# Tile testbench vectors
+# =============================================================================
+
+TILE_TAG_CONFIG = 0x1
+TILE_TAG_ROW = 0x2
+TILE_TAG_END = 0x3
+
+ZERO_LANES = [POS_ZERO, 0x80000001, NEG_ZERO, 0x00400000, 0x007FFFFF, POS_ZERO, 0x80000100, NEG_ZERO]
+NAN_LANES = [QUIET_NAN, POS_INF, NEG_INF, SIGNAL_NAN]
+
+
+def xp_max_value(exponent=model.NO_EXPONENT, nan=0):
+    zero = int(exponent == model.NO_EXPONENT and not nan)
+    return (exponent & 0x3FF) | zero << 10 | nan << 11
+
+
+def signed_exponent(value):
+    field = value & 0x3FF
+    return field - 0x400 if field & 0x200 else field
+
+
+def neighbours(rnd, own, kind):
+    # xp_max of the other three tiles of the block, as the combiner would see them
+    exponent = signed_exponent(own)
+    normal = exponent != model.NO_EXPONENT
+    zero = xp_max_value()
+    if kind == "above":
+        other = min(exponent + rnd.randint(1, 12), 255) if normal else rnd.randint(-40, 40)
+        return [zero, xp_max_value(other), zero]
+    if kind == "below":
+        other = max(exponent - rnd.randint(1, 20), -252) if normal else model.NO_EXPONENT
+        return [xp_max_value(other), zero, zero]
+    if kind == "nan":
+        return [zero, zero, xp_max_value(nan=1)]
+    if kind == "high":
+        return [xp_max_value(255), zero, zero]
+    return [zero, zero, zero]
+
+
+class TileRun:
+    def __init__(self, seed):
+        self.rnd = random.Random(seed)
+        self.entries = []
+        self.counts = dict.fromkeys(["rows", "no_exponent", "nan", "zero_flag", "nan_shared"], 0)
+        self.scales = None
+        self.fmt = None
+
+    def config(self, scales, fmt, with_row):
+        self.scales = list(scales)
+        self.fmt = fmt
+        packed = sum(scale << (16 * lane) for lane, scale in enumerate(scales))
+        self.entries.append((TILE_TAG_CONFIG, 0, int(with_row), fmt, packed))
+
+    def row(self, accumulators, kind="alone"):
+        own = model.tile_xp_max(accumulators, self.scales)
+        shared = model.xp_shared([own] + neighbours(self.rnd, own, kind), self.fmt)
+        codes = model.tile_elements(accumulators, self.scales, shared, self.fmt)
+        data = sum(code << (8 * lane) for lane, code in enumerate(codes))
+        packed = sum(value << (32 * lane) for lane, value in enumerate(accumulators))
+        self.entries.append((TILE_TAG_ROW, data, own, shared, packed))
+        self.counts["rows"] += 1
+        self.counts["no_exponent"] += signed_exponent(own) == model.NO_EXPONENT
+        self.counts["nan"] += own >> 11 & 1
+        self.counts["zero_flag"] += own >> 10 & 1
+        self.counts["nan_shared"] += shared >> 8 & 1
+
+
+def tile_run():
+    run = TileRun(1313)
+    rnd = run.rnd
+    kinds = ["alone", "above", "below", "alone", "nan", "high"]
+
+    # Ordinary scales, E4M3, committed alone
+    run.config([bf16(lane & 1, 124 + lane % 6, [0x00, 0x20, 0x40, 0x60, 0x10, 0x7F, 0x01, 0x35][lane])
+                for lane in range(LANES)], model.FMT_E4M3, False)
+
+    # No lane with a normal exponent: zeros, subnormals, NaN and infinity
+    no_exponent = [
+        [POS_ZERO] * LANES,
+        [NEG_ZERO] * LANES,
+        [0x00000001, 0x807FFFFF, 0x00400000, 0x80000001, 0x007FFFFF, 0x00000100, 0x80123456, 0x00000002],
+        ZERO_LANES,
+        [QUIET_NAN, SIGNAL_NAN, 0x7FFFFFFF, 0xFFC00001, POS_INF, NEG_INF, 0x7F800001, 0xFFFFFFFF],
+    ]
+    for lane in range(LANES):
+        row = ZERO_LANES[lane:] + ZERO_LANES[:lane]
+        row[lane] = NAN_LANES[lane % len(NAN_LANES)]
+        no_exponent.append(row)
+    for index, row in enumerate(no_exponent):
+        run.row(row, kinds[index % len(kinds)])
+
+    # One normal lane at a time, the others zero or subnormal
+    for lane in range(LANES):
+        row = ZERO_LANES[lane:] + ZERO_LANES[:lane]
+        row[lane] = random_normal(rnd, 100, 150)
+        run.row(row, kinds[lane % len(kinds)])
+
+    # Normal rows, with NaN, zero and rounding-carry lanes among them
+    for index in range(12):
+        row = [random_normal(rnd, 90, 160) if index < 8 else random_normal(rnd, 1, 254) for _ in range(LANES)]
+        run.row(row, kinds[index % len(kinds)])
+    run.row([fp32(lane & 1, 131, 0) for lane in range(LANES)])
+    run.row([fp32(0, 120 + lane, 0x7FFFFF) for lane in range(LANES)], "below")
+    for lane in (0, 7):
+        row = [random_normal(rnd, 110, 140) for _ in range(LANES)]
+        row[lane] = NAN_LANES[lane % len(NAN_LANES)]
+        run.row(row)
+    run.row([random_normal(rnd, 110, 140) if lane % 2 else ZERO_LANES[lane] for lane in range(LANES)], "above")
+
+    # Zero and subnormal scales in every lane, E5M2, committed with the first row
+    run.config([0x0000, 0x8000, 0x0001, 0x807F, 0x0040, 0x8001, 0x007F, 0x0000], model.FMT_E5M2, True)
+    for index in range(4):
+        run.row([random_normal(rnd, 1, 254) for _ in range(LANES)], kinds[index])
+    run.row([random_normal(rnd, 100, 150) if lane != 3 else QUIET_NAN for lane in range(LANES)])
+    run.row([random_normal(rnd, 100, 150) if lane != 6 else NEG_INF for lane in range(LANES)], "above")
+
+    # NaN and infinite scales in lanes 2 and 5, INT8
+    run.config([bf16(lane & 1, 125 + lane % 4, 0x20 * (lane % 4)) if lane not in (2, 5)
+                else (0x7FC0 if lane == 2 else 0xFF80) for lane in range(LANES)], model.FMT_INT8, False)
+    for index in range(3):
+        run.row([random_normal(rnd, 100, 150) for _ in range(LANES)], kinds[index])
+    run.row([random_normal(rnd, 100, 150) if lane in (2, 5) else ZERO_LANES[lane] for lane in range(LANES)])
+
+    # Extreme scales, FP4: lane exponents of 255 and -252
+    run.config([0x7F7F, 0x0080, SCALE_ONE, 0xFF7F, 0x0081, 0xBF80, 0x7F00, 0x00FF], model.FMT_FP4, True)
+    run.row([FP32_MAX] * LANES)
+    run.row([FP32_MIN_NORMAL] * LANES)
+    run.row([FP32_MIN_NORMAL | NEG_ZERO if lane != 2 else POS_ZERO for lane in range(LANES)], "below")
+    for index in range(3):
+        run.row([random_normal(rnd, 1, 254) for _ in range(LANES)], kinds[index + 1])
+
+    # One sticky bit below a guard bit in every lane, each format
+    for fmt in (model.FMT_E4M3, model.FMT_E5M2, model.FMT_INT8, model.FMT_FP4):
+        scales = lone_sticky_scales()[:LANES]
+        run.config(scales, fmt, fmt % 2 == 1)
+        for rotation in range(len(LEADING)):
+            run.row(lone_sticky_block(scales, fmt, rotation, rotation % LANES))
+    return run
+
+
+def tile_text(run):
+    lines = [HEADER.format(sig_w=model.SIG_W),
+             "// Each line: tag[3:0], el_data[63:0], xp_max[15:0], xp_shared[15:0], drn_data[255:0]. Tag 1 is a",
+             "// configuration (cfg_load with the first row in xp_max, format in xp_shared, scales in drn_data),",
+             "// 2 a row, 3 the end, E the SIG_W in drn_data",
+             f"{TAG_SIG_W:x}{0:016x}{0:04x}{0:04x}{model.SIG_W:064x}"]
+    for tag, data, xp_max, shared, packed in run.entries:
+        lines.append(f"{tag:x}{data:016x}{xp_max:04x}{shared:04x}{packed:064x}")
+    lines.append(f"{TILE_TAG_END:x}{0:016x}{0:04x}{0:04x}{0:064x}")
+    return "\n".join(lines) + "\n"
+
+
+# =============================================================================
 # Expected rows and files
 # =============================================================================
 
@@ -887,6 +1098,15 @@ def main():
             else:
                 path.write_text(text)
         print(f"{test.name:16s} {summary(test)}")
+
+    run = tile_run()
+    path = out / "tile_rows.hex"
+    if args.check:
+        if not path.exists() or path.read_text() != tile_text(run):
+            stale.append(path.name)
+    else:
+        path.write_text(tile_text(run))
+    print(f"{'tile':16s} " + ", ".join(f"{key} {value}" for key, value in run.counts.items()))
 
     if stale:
         print("stale: " + " ".join(stale))
