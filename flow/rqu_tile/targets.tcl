@@ -9,16 +9,16 @@ set targets(utilization_high_pct) 64.0
 
 set targets(outline)              square
 set targets(keep_out_edge_um)     1.08
-set targets(keep_outs)            {}
 
-set targets(pin_edge)             east
-set targets(signal_pin_layers)    {M4 M6}
+set targets(pin_edges)            {{* east edge {M4 M6}}}
 set targets(supply_pin_layers)    {M6}
+set targets(power_only_layers)    {}
 
 set targets(macro_orient)         {}
 
 set targets(scan_in_port)         scan_in
 set targets(scan_out_port)        scan_out
+set targets(scan_chain_count)     4
 set targets(scan_chain_bits)      {0 1 2 3}
 set targets(scan_chain_clocks)    {clk clk clk ring_clk}
 

@@ -7,45 +7,44 @@ set targets(utilization_pct)      5.0
 set targets(utilization_low_pct)  2.0
 set targets(utilization_high_pct) 15.0
 
-# Die and tile origins as derived in the floorplan record
-set targets(outline)              {273.780 281.340}
+# Die, tile origins and channels follow the tile abstract in the database
+set targets(outline)              tiles
+set targets(tile_count)           8
+set targets(tile_master)          rqu_tile
+set targets(channel_max_um)       10.0
 set targets(keep_out_edge_um)     1.08
 
-# Each tile with its 2 um halo
-set targets(keep_outs) {
-  {  -0.920  -0.848  69.500  69.572}
-  {204.280  -0.848 274.700  69.572}
-  {  -0.920  67.696  69.500 138.116}
-  {204.280  67.696 274.700 138.116}
-  {  -0.920 145.152  69.500 215.572}
-  {204.280 145.152 274.700 215.572}
-  {  -0.920 213.696  69.500 284.116}
-  {204.280 213.696 274.700 284.116}
-}
+# Tile pins sit in the tile's own core margin, which its abstract leaves open
+set targets(tile_open_edge_um)    1.08
 
-# Signal pins by edge, the first pattern that matches a port binds
-set targets(pin_edge)             any
+# Signal pins by port name, the first rule that matches binds. The ring,
+# reset and test pins are on M4 and M6, which cannot cross a tile, so they
+# stand in the channel between rows 1 and 2.
 set targets(pin_edges) {
-  drn_*       south
-  clk         south
-  wr_*        north
-  ring_*      west
-  rst_n       west
-  scan_clk    east
-  scan_*      east
-  test_mode   east
+  {drn_*      south  spine   {M5 M7}}
+  {clk        south  spine   {M5 M7}}
+  {wr_*       north  spine   {M5 M7}}
+  {ring_*     west   middle  {M4 M6}}
+  {rst_n      west   middle  {M4 M6}}
+  {scan_*     east   middle  {M4 M6}}
+  {test_mode  east   middle  {M4 M6}}
 }
-set targets(signal_pin_layers)    {M4 M5 M6 M7}
 
 # The top has no supply pins, it is fed from the bumps on M9
 set targets(supply_pin_layers)    {}
-set targets(supply_top_layer)     M9
+set targets(power_only_layers)    {M8 M9}
 
 set targets(macro_orient)         {u_tile[0246] R0 u_tile[1357] MY}
 
+# Chains 32 to 35 are the top's own, tile t brings out chains 4t to 4t+3
 set targets(scan_in_port)         scan_in
 set targets(scan_out_port)        scan_out
+set targets(scan_chain_count)     36
 set targets(scan_chain_bits)      {32 33 34 35}
 set targets(scan_chain_clocks)    {clk clk clk ring_clk}
+set targets(tile_scan_clocks)     {clk clk clk ring_clk}
 
 set targets(routing_layers)       {M1 M7}
+
+set targets(stage_one_ports)      {drn_data* drn_valid}
+set targets(stage_one_max_um)     30.0

@@ -4,18 +4,19 @@
 
 # Run in openroad with FLOORPLAN_CASE_OUT and FLOORPLAN_CASE_GAP (the channel
 # between the middle rows, in um) set. The tiles are empty blocks of the
-# size given below, two columns of four beside a 110 um spine.
+# size given below, two columns of four beside the spine, at the sizes of
+# the current floorplan.
 
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 set db   [ord::get_db]
 set tech [$db getTech]
 set dbu  [$tech getDbUnitsPerMicron]
 
-set side       66.96
+set side       69.12
 set edge_gap   1.08
-set row_gap    2.0
+set row_gap    2.112
 set middle_gap $::env(FLOORPLAN_CASE_GAP)
-set spine      110.0
+set spine      141.48
 
 proc ::dbu { value } {
   global dbu
