@@ -22,20 +22,19 @@ bench:
 # Hand-off
 # =============================================================================
 
-# The tile's views, netlist, parasitics and SDC, and both levels' GDS
+# Both levels' final views, the grid scripts and a manifest of checksums
 HANDOFF := build/handoff
+RUN     ?= build-$(shell git rev-parse --short HEAD)
 
 handoff: tile top
-	@mkdir -p $(HANDOFF)
-	cp $(TILE_VIEWS)/rqu_tile.lef $(TILE_VIEWS)/rqu_tile_slow.lib $(TILE_VIEWS)/rqu_tile_fast.lib \
-	  $(TILE_VIEWS)/rqu_tile_typical.lib $(HANDOFF)/
-	cp $(TILE_ECO_RESULTS)/6_final.gds $(HANDOFF)/rqu_tile.gds
-	cp $(TILE_ECO_RESULTS)/6_final.v $(HANDOFF)/rqu_tile.v
-	cp $(TILE_ECO_RESULTS)/6_final.spef $(HANDOFF)/rqu_tile.spef
-	cp $(TILE_RESULTS)/6_final.sdc $(HANDOFF)/rqu_tile.sdc
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/rqu_top.gds
-	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/rqu_top.v
-	ls -l $(HANDOFF)
+	python3 scripts/handoff.py --run "$(RUN)" --out $(HANDOFF) \
+	  --tile-results $(TILE_ECO_RESULTS) --tile-views $(TILE_VIEWS) \
+	  --tile-spef $(wildcard build/signoff/rqu_tile/parasitics) $(TILE_ECO_RESULTS)/6_final.spef \
+	  --top-results $(TOP_ECO_RESULTS) \
+	  --top-spef $(wildcard build/signoff/rqu_top/parasitics) $(TOP_ECO_RESULTS)/6_final.spef \
+	  --constraints constraints \
+	  --grid flow/scripts/grid_plan.tcl flow/rqu_tile/grid.tcl flow/rqu_tile/grid_pins.tcl \
+	    flow/rqu_top/outline.tcl flow/rqu_top/grid.tcl flow/rqu_top/bump_sources.tcl $(TOP_SOURCES)
 
 # =============================================================================
 # Sign-off

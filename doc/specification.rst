@@ -336,6 +336,16 @@ The spine registers the drain bus at its south end and carries each tile's
 and between rows 2 and 3. The write port register and the row packer sit at
 the north end.
 
+Stage 1 is held in a band across the south end of the spine. Each tile's
+slice of the drain port register, with its clock gate and output inverters,
+lies under that slice's own pins, and the drain sequencer with the row
+control lies above the band at the ``drn_valid`` and ``drn_credit`` pins. The
+band's height follows from the slices' cell area at half density, so every
+stage-1 register stays within the 30 um of its pin that section 10.2 allows.
+The band is a placement region during global placement only. It is released
+before legalization, so that the port and hold buffers of the drain inputs
+are placed inside it, beside their registers.
+
 The measured sizes, the tile side and the die are derived in section 10 and
 recorded with the runs that produced them.
 
@@ -465,3 +475,10 @@ The RTL is frozen at commit 7cb3498, which holds ``SIG_W`` 20 and the last
 change of the lockstep assertion in ``rqu_top``. Both levels were routed and
 signed off from that RTL. A later RTL change needs a reason from a report, a
 review or a failing test, and is listed with it in the run records.
+
+The tile is signed off in place, by the top-level testbench with
+``instance`` set to ``dut.u_tile0``. A second testbench, ``tb/rqu_tile_tb.sv``,
+drives the tile's own ports with rows from the reference model, and is run
+with the tile's coverage and mutant checks. It reaches the lane maximum of a
+tile with no normal lane, which the block combiner hides from every top-level
+port.

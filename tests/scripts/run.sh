@@ -175,11 +175,11 @@ fi
 # =============================================================================
 
 if [[ " $groups " == *" floorplan "* ]]; then
-  for gap in 2.0 12.0; do
+  for gap in 9.024 12.0; do
     FLOORPLAN_CASE_OUT=$out/floorplan_top_gap_$gap.odb FLOORPLAN_CASE_GAP=$gap \
       "${openroad_run[@]}" tests/cases/floorplan_top_case.tcl >"$out/floorplan_top_case_$gap.log" 2>&1
   done
-  expect_pass floorplan_top_case env FLOORPLAN_ODB="$out/floorplan_top_gap_2.0.odb" "${openroad_run[@]}" scripts/floorplan_check.tcl
+  expect_pass floorplan_top_case env FLOORPLAN_ODB="$out/floorplan_top_gap_9.024.odb" "${openroad_run[@]}" scripts/floorplan_check.tcl
   expect_fail floorplan_top_case_wide channel \
     env FLOORPLAN_ODB="$out/floorplan_top_gap_12.0.odb" "${openroad_run[@]}" scripts/floorplan_check.tcl
 
@@ -199,6 +199,48 @@ if [[ " $groups " == *" floorplan "* ]]; then
 
   if have floorplan_top "$top_odb"; then
     expect_pass floorplan_top env FLOORPLAN_ODB="$top_odb" "${openroad_run[@]}" scripts/floorplan_check.tcl
+  fi
+
+  # Placed databases against their targets, run as top-check and tile-check
+  # run them, so that the settings come from each level's config.mk
+  targets_check() {
+    local level=$1 odb=$2
+    make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/$level/config.mk" \
+      WORK_HOME="$(realpath -m "$out/orfs_$level")" NUM_CORES=1 "${@:3}" run \
+      RUN_SCRIPT="$PWD/flow/scripts/check_floorplan.tcl" RUN_LOG_NAME_STEM=check_floorplan \
+      CHECK_ODB="$(realpath "$odb")" CHECK_TARGETS="$PWD/flow/$level/targets.tcl"
+  }
+
+  if have floorplan_tile_targets "$tile_odb"; then
+    expect_pass floorplan_tile_targets targets_check rqu_tile "$tile_odb"
+    expect_fail floorplan_tile_targets_stretched outline targets_check rqu_tile "$out/floorplan_tile_stretched.odb"
+  fi
+
+  top_placed=${TOP_PLACED_ODB:-$top_results/3_place.odb}
+  if have floorplan_top_targets "$top_placed"; then
+    expect_pass floorplan_top_targets targets_check rqu_top "$top_placed"
+
+    # Each fault on a copy whose stage-1 registers sit beside their pins
+    for fault in near:none far_register:stage_one moved_tile:tile_origins mirrored_tile:macro_orient \
+                 wide_channel:channels mixed_chain:scan_chains south_write:pin_edge; do
+      name=floorplan_top_targets_${fault%%:*}
+      item=${fault#*:}
+      case_odb=$out/$name.odb
+      if ! FLOORPLAN_CASE_IN=$top_placed FLOORPLAN_CASE_OUT=$case_odb FLOORPLAN_CASE_FAULT=${fault%%:*} \
+           "${openroad_run[@]}" tests/cases/floorplan_top_fault.tcl >"$out/${name}_case.log" 2>&1; then
+        result fail "$name" "not run, no case database, see $out/${name}_case.log"
+      elif [[ $item == none ]]; then
+        expect_pass "$name" targets_check rqu_top "$case_odb"
+      else
+        expect_fail "$name" "$item" targets_check rqu_top "$case_odb"
+      fi
+    done
+
+    # A setting off the targets: signal routing up to M8
+    if have floorplan_top_targets_route_m8 "$out/floorplan_top_targets_near.odb"; then
+      expect_fail floorplan_top_targets_route_m8 routing_layers \
+        targets_check rqu_top "$out/floorplan_top_targets_near.odb" MAX_ROUTING_LAYER=M8
+    fi
   fi
 fi
 
@@ -249,6 +291,51 @@ if [[ " $groups " == *" flat "* ]]; then
   elif [[ -f $tile_results/6_final.odb && -f $flat_top_odb ]]; then
     result fail flat "extraction failed, see $out/flat_extract_*.log"
   fi
+fi
+
+# =============================================================================
+# Hand-off
+# =============================================================================
+
+# Small stand-ins with the headers that the script looks for
+if [[ " $groups " == *" handoff "* ]]; then
+  cases=$out/handoff_cases
+  rm -rf "$cases"
+  mkdir -p "$cases/tile" "$cases/views" "$cases/top" "$cases/signoff/parasitics"
+
+  for level in tile top; do
+    printf '\x00\x06\x00\x02\x02\x58' >"$cases/$level/6_final.gds"
+    printf 'rqu_%s database\n' "$level" >"$cases/$level/6_final.odb"
+    printf 'module rqu_%s (clk);\nendmodule\n' "$level" >"$cases/$level/6_final.v"
+    printf '*SPEF "IEEE 1481-1998"\n*DESIGN "rqu_%s"\n' "$level" >"$cases/$level/6_final.spef"
+  done
+  printf 'VERSION 5.8 ;\nMACRO rqu_tile\nEND rqu_tile\n' >"$cases/views/rqu_tile.lef"
+  for corner in slow fast typical; do
+    printf 'library (rqu_tile_%s) {\n}\n' "$corner" >"$cases/views/rqu_tile_$corner.lib"
+  done
+  for corner in SS FF TT; do
+    printf '*SPEF "IEEE 1481-1998"\n*DESIGN "rqu_top"\n' >"$cases/signoff/parasitics/$corner.spef"
+  done
+  printf '{"inputs": {"build/old/6_final.odb": "%s"}}\n' "$(printf 'older database' | sha256sum | cut -d' ' -f1)" \
+    >"$cases/signoff/report.json"
+
+  handoff_run=(python3 scripts/handoff.py --run case --out "$cases/handoff"
+               --tile-results "$cases/tile" --tile-views "$cases/views"
+               --tile-spef "$cases/tile/6_final.spef"
+               --top-results "$cases/top" --constraints constraints
+               --grid flow/scripts/grid_plan.tcl flow/rqu_tile/grid.tcl flow/rqu_top/grid.tcl)
+
+  expect_pass handoff_case "${handoff_run[@]}" --top-spef "$cases/signoff/parasitics" "$cases/top/6_final.spef"
+
+  expect_fail handoff_case_parasitics_of_other_database rqu_top_spef \
+    "${handoff_run[@]}" --top-spef "$cases/signoff/parasitics"
+
+  touch -d '2000-01-01' "$cases/views/rqu_tile_fast.lib"
+  expect_fail handoff_case_stale_views tile_views "${handoff_run[@]}" --top-spef "$cases/top/6_final.spef"
+  touch "$cases/views/rqu_tile_fast.lib"
+
+  rm "$cases/views/rqu_tile.lef"
+  expect_fail handoff_case_missing_lef tile_lef "${handoff_run[@]}" --top-spef "$cases/top/6_final.spef"
 fi
 
 echo

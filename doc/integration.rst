@@ -1,0 +1,196 @@
+..
+   ============================================================================
+   integration.rst : What chip integration needs from the RQU
+   ============================================================================
+
+=====================================
+RQU Requantization Unit: Integration
+=====================================
+
+1. Design
+=========
+
+The RQU is handed to chip integration as one hard block, ``rqu_top``, whose
+GDS holds the eight ``rqu_tile`` layouts. Each tile is handed over as well,
+with its abstract and timing views, so that the top can be timed and
+rebuilt. The hand-off folder is written by ``scripts/handoff.py`` from the
+final databases of one build, with a ``manifest.json`` that gives each file's
+sha256 and size, the run name, the git commit of the checkout and whether it
+held uncommitted changes. Ports and protocols are specified in the interface
+document (RQU Requantization Unit: Interface), budgets and exceptions in the
+constraints document (RQU Requantization Unit: Constraints), and the grid in
+the power grid note (RQU Requantization Unit: Power Grid).
+
+Figures are from run T2 in ``runs/runs.csv``, with the commits that the
+README names. Figures that rest on the tile's abstract or timing model are
+marked as estimates.
+
+2. Clocks
+=========
+
+The clocks are listed in the following table. The three clocks are
+asynchronous to each other, and every crossing is bounded as the constraints
+document, section 7, describes. Each clock port expects the last buffer of
+the driving tree, ``BUFx8_ASAP7_75t_L`` (constraints document, section 6).
+
+============  ======  =========  =====  ========================================================
+Clock port    Period  Pin edge   Mode   Source and path inside
+============  ======  =========  =====  ========================================================
+``clk``       0.943   south      func   Core clock of the matrix engine, through
+              ns                        ``u_core_clock_mux`` to the spine and every tile's ``clk``
+``ring_clk``  4.0 ns  west       func   Ring clock of the host, through ``u_ring_clock_mux`` to
+                                        the ring nodes and every tile's ``ring_clk``
+``scan_clk``  10.0    east       shift  Tester's shift clock, through both muxes onto both trees
+              ns                        when ``test_mode`` is 1
+============  ======  =========  =====  ========================================================
+
+In test, the top brings ``scan_clk`` to the ``clk`` and ``ring_clk`` pins
+of each tile within 60 ps of each other (constraints document, section 3.2).
+The flat check of run T2 measured 53.1 ps at most (tile 7, SS), as the README
+records.
+
+3. Resets
+=========
+
+Each domain has its own active-low reset port, synchronized in the top and
+applied synchronously, as the following table shows. The clock of a domain
+must run while its reset is low, for at least four cycles (interface
+document, section 3.1).
+
+==============  ======================  =======================================  =========================
+Reset port      Synchronizer            Clock of the two flip-flops              Timing at the port
+==============  ======================  =======================================  =========================
+``rst_n``       ``u_core_reset_sync``   core root clock (``clk``, or             943 ps max, no hold
+                                        ``scan_clk`` in test)                    check
+``ring_rst_n``  ``u_ring_reset_sync``   ring root clock (``ring_clk``, or        943 ps max, no hold
+                                        ``scan_clk`` in test)                    check
+==============  ======================  =======================================  =========================
+
+The first flip-flop of each synchronizer is ``meta_rst_n``, which the
+sign-off crossings check lists as the reset crossing. The tiles receive the
+synchronized resets as ordinary inputs.
+
+4. Ports
+========
+
+The port budgets at the top are given in the constraints document, section
+4, and the ports themselves in the interface document, section 2. The
+register that meets each port group and the budget that the chip must meet
+outside are listed in the following table.
+
+===================================  =====  ========  ============  ==================================================
+Ports                                Edge   Clock     Outside (ps)  Port register
+===================================  =====  ========  ============  ==================================================
+``drn_valid``, ``drn_data``          south  clk       425           ``u_drain_port`` slice registers (stage 1)
+``drn_credit``                       south  clk       425           ``u_drain_sequencer`` credit register
+``wr_valid``, ``wr_data``,           north  clk       470           ``u_row_packer`` write port register (stage 10)
+``wr_scale``
+``ring_in_*``, ``ring_out_*``        west   ring_clk  1600          ``u_ring_top`` input and output registers
+``scan_in``, ``scan_out`` (core)     east   clk       377           first and last flip-flop of each chain
+``scan_in``, ``scan_out`` (ring)     east   ring_clk  1600          first and last flip-flop of each chain
+``rst_n``, ``ring_rst_n``            west   none      943           reset synchronizers (section 3)
+``test_mode``, ``scan_en``           east   static    --            clock muxes and clock gates
+===================================  =====  ========  ============  ==================================================
+
+The pins were placed on 2,051 south, 529 north, 69 west and 75 east
+positions in the T2 top floorplan. Outputs are timed with a 10 fF load.
+Run T2 of the top misses its budget on two drain inputs (setup -71.3 ps at
+SS, hold -15.3 ps at SS in shift) and on the slew of 13 pins of the same
+wires, as ``signoff/pending`` records. These figures time the tiles by their
+Liberty views, so they are estimates for paths that end inside a tile.
+
+5. Scan Chains
+==============
+
+Every chain shifts on ``scan_clk`` in ``shift`` mode, with ``test_mode`` and
+``scan_en`` at 1. In ``func`` the chain ports are timed against the clock of
+the chain's registers. The chains and their lengths are listed in the
+following table, as ``scripts/scan_shift.py`` traced them in the T2 netlists
+(``build/checks/scan_top/shift_scan_clk.log`` and
+``build/checks/scan_tile``). ASAP7's scan flip-flop has only an inverted
+output, so a chain with an odd number of inversions returns its data
+inverted.
+
+===================  =========  ================  ==============  ========  =========
+Chains               Level      Registers         Clock in func   Length    Inverted
+===================  =========  ================  ==============  ========  =========
+4t, 4t+1 (t = 0..7)  tile t     core domain       clk             723       yes
+4t+2                 tile t     core domain       clk             724       no
+4t+3                 tile t     ring domain       ring_clk        196       no
+32                   top        core domain       clk             919       yes
+33, 34               top        core domain       clk             920       no
+35                   top        ring domain       ring_clk        163       yes
+===================  =========  ================  ==============  ========  =========
+
+A complete load takes 920 shift cycles, set by chains 33 and 34. Each tile
+holds 2,366 scan flip-flops and the top 2,922 of its own.
+
+6. Supplies
+===========
+
+The block has one supply pair, VDD and VSS, at 0.7 V in the TT corner
+where its IR drop is signed off. The package must place the bump
+checkerboard of the specification, section 8, on the block's own origin:
+bump (i, j) at (22.5 + 45i, 22.5 + 45j) um, VDD where i + j is even. On the
+T2 die of 281.880 x 292.140 um this gives 6 x 6 bumps, 18 of each net, and
+the block is fed at 288 points per net on its M9 straps under the bumps'
+16 um landings (power grid note, section 3.3). M8 and M9 carry only power,
+so chip routing must not use them over the block.
+
+Each tile's supply pins are its M6 strap areas under the top's M7 straps,
+372 VDD and 341 VSS pin shapes (power grid note, section 2.3). The run T2
+drops are 0.1593% (VDD) and 0.1460% (VSS) in the tile and 0.8369% and
+0.8577% at the top. The top figures see each tile only through its pins and
+its own run's power, so they are estimates inside the tile area. Their sums
+at 1.25 times the workload's power, 1.2452% and 1.2546%, lie under the
+3% limit (power grid note, section 5).
+
+7. Views and Corners
+====================
+
+The hand-off folder holds the views in the following table. The slow
+corner is SS at 0.63 V and 100 C, the fast corner FF, and the typical
+corner TT. ASAP7 has one extraction rule set, so the three SPEF files of a
+level are the same parasitics under three corner names. When the sign-off
+parasitics are not of the handed-off database, the level's ``6_final.spef``
+is taken as one file for every corner, and the manifest notes it.
+
+=============================  ================================  ============================================  ============
+File                           Written from                      Content                                       Corners
+=============================  ================================  ============================================  ============
+rqu_tile/rqu_tile.gds          tile database after the hold ECO  layout                                        all
+rqu_tile/rqu_tile.lef          tile views, slow session          abstract, pins and obstructions               all
+rqu_tile/rqu_tile_slow.lib     tile views, one corner a session  timing model with the tree's insertion delay  SS
+rqu_tile/rqu_tile_fast.lib     tile views, one corner a session  timing model                                  FF
+rqu_tile/rqu_tile_typical.lib  tile views, one corner a session  timing model                                  TT
+rqu_tile/rqu_tile.v            tile database after the hold ECO  netlist                                       all
+rqu_tile/rqu_tile_*.spef       sign-off parasitics of that       parasitics                                    SS, FF, TT
+                               database, else its 6_final.spef
+rqu_tile/constraints/          constraints/rqu_tile_*.sdc        func and shift modes, their common part       func, shift
+                                                                 and the flow's file
+rqu_top/rqu_top.gds            top after its second ECO round    layout with the tiles' GDS merged             all
+rqu_top/rqu_top.v              top after its second ECO round    netlist, tiles as rqu_tile instances          all
+rqu_top/rqu_top_*.spef         sign-off parasitics of that       top parasitics only, each tile's SPEF         SS, FF, TT
+                               database, else its 6_final.spef   is read per instance with -path
+rqu_top/constraints/           constraints/rqu_top_*.sdc         func, shift and capture modes, their          func, shift,
+                                                                 common part and the flow's file               capture
+grid/                          grid scripts of both levels       strap plan, grids, tile pins, feed points     --
+manifest.json                  scripts/handoff.py                sha256, size, run, commit, notes              --
+=============================  ================================  ============================================  ============
+
+Every mode file sources the common file of its level from its own folder,
+and the common file sources ``/opt/signoff/sdc.tcl``, which gives the
+budgets from the mean clock arrival at the port registers. A reader of these
+SDC files needs that script, or the budgets must be set as plain input and
+output delays.
+
+No abstract or timing view of ``rqu_top`` is written, so chip-level timing
+of the block needs the top netlist and the tile netlist with their SPEF
+files, read flat. Timing of the top through the tile's Liberty is an
+estimate, because the model stands in for the tile's own paths. How the
+views are written is given in the constraints document, section 6.1.
+
+The tile views of run T2 were written from the routed tile before its hold
+ECO, which adds delay cells on paths inside the tile only. The hand-off of
+run T2 takes them with that reason in its manifest, and ``handoff.py``
+refuses views older than the tile database unless such a reason is given.
