@@ -33,6 +33,15 @@ set core_clock clk
 set ring_clock ring_clk
 source [file join [file dirname [info script]] rqu_top_common.sdc]
 
+# Shift times the drain inputs against scan_clk's own mean arrival, which
+# differs from clk's by the clock mux. Once the tree exists both budgets are
+# given, so that hold on the drain inputs is repaired in both modes.
+if {$tree_built} {
+  set shift_arrival [at_mean_arrival scan_clk]
+  set_input_delay {*}$shift_arrival -max 425 -add_delay $drain_inputs
+  set_input_delay {*}$shift_arrival -min 0   -add_delay $drain_inputs
+}
+
 # -----------------------------------------------------------------------------
 # Scan enable
 # -----------------------------------------------------------------------------

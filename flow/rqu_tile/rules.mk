@@ -149,7 +149,7 @@ $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.key $(TILE_STAMPS)/final.done
 	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
 	  ECO_SPEF_SLOW=$(CURDIR)/$(TILE_WORK)/eco_parasitics/parasitics/SS.spef \
-	  ECO_SPEF_FAST=$(CURDIR)/$(TILE_WORK)/eco_parasitics/parasitics/FF.spef ECO_HOLD_MARGIN=4
+	  ECO_SPEF_FAST=$(CURDIR)/$(TILE_WORK)/eco_parasitics/parasitics/FF.spef ECO_HOLD_MARGIN=4 ECO_KEEP_PLACED=0
 	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 

@@ -73,12 +73,25 @@ export SCAN_CHAIN_CLOCKS = clk clk clk ring_clk
 # Placement
 # =============================================================================
 
-export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RQU_TILE_VIEWS)/rqu_tile_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RQU_TILE_VIEWS)/rqu_tile_fast.lib
+# Repair sees every corner that sign-off times, since hold on the drain
+# inputs binds at SS and TT as well as at FF
+export CORNERS           = slow typical fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(RQU_TILE_VIEWS)/rqu_tile_slow.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RQU_TILE_VIEWS)/rqu_tile_typical.lib
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(RQU_TILE_VIEWS)/rqu_tile_fast.lib
+
+# Stage 1 of the drain port is held under its pins through global placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RQU_TOP_FLOW)/pre_place.tcl
+export DRAIN_REGION_DENSITY         = 0.5
+export DRAIN_REGION_TYPE            = INCLUSIVE
+export DRAIN_PORT_BUFFER            = HB4xp67_ASAP7_75t_L
+
+# The long drain and spine wires are buffered to 80% of the 320 ps slew limit
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
 
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(RQU_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RQU_TOP_FLOW)/post_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RQU_SCRIPTS)/place_repair.tcl
 
 # =============================================================================
@@ -89,7 +102,7 @@ export POST_DETAIL_PLACE_TCL = $(RQU_SCRIPTS)/place_repair.tcl
 # hook repairs setup and hold after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RQU_SCRIPTS)/cts_repair.tcl
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 5
 
 # The clock muxes select the clock ahead of its reference pin, and the stock
 # metrics report then never ends

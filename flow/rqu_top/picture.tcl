@@ -12,6 +12,10 @@ set failed [catch {
   gui::set_display_controls "Layers/M9" visible true
   gui::set_display_controls "Misc/Instances/names" visible false
 
+  # Stage 1 of the drain port and the drain sequencer in highlight colours
+  select -type Inst -name u_drain_port/* -highlight 0
+  select -type Inst -name u_drain_sequencer/* -highlight 1
+
   # Without an area the offscreen window has no size and nothing is written
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_block] getDefUnits]

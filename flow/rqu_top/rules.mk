@@ -43,14 +43,16 @@ TOP_INPUTS_synth     := $(sort $(wildcard $(TOP_RTL)/*.sv)) $(TOP_SDC) $(TOP_SDC
 TOP_INPUTS_floorplan := flow/rqu_top/outline.tcl flow/rqu_top/die.tcl flow/rqu_top/tiles.tcl \
                         flow/rqu_top/grid.tcl flow/rqu_top/pins.tcl flow/scripts/grid_plan.tcl \
                         flow/scripts/scan_swap.tcl $(TOP_VIEWS)/rqu_tile.lef \
-                        $(TOP_VIEWS)/rqu_tile_slow.lib $(TOP_VIEWS)/rqu_tile_fast.lib
-TOP_INPUTS_gplace    := flow/scripts/scan_stitch.tcl flow/scripts/scan_trace.tcl
+                        $(TOP_VIEWS)/rqu_tile_slow.lib $(TOP_VIEWS)/rqu_tile_typical.lib \
+                        $(TOP_VIEWS)/rqu_tile_fast.lib
+TOP_INPUTS_gplace    := flow/rqu_top/pre_place.tcl flow/rqu_top/drain_region.tcl flow/rqu_top/post_place.tcl \
+                        flow/scripts/scan_stitch.tcl flow/scripts/scan_trace.tcl
 TOP_INPUTS_place     := flow/scripts/place_repair.tcl flow/scripts/place_reports.tcl
 TOP_INPUTS_cts       := flow/scripts/cts_repair.tcl $(TOP_SDC) $(TOP_SDC_COMMON)
 TOP_INPUTS_grt       :=
 TOP_INPUTS_route     :=
 TOP_INPUTS_eco       := flow/scripts/eco_hold.tcl flow/rqu_top/eco_ring_clock.tcl
-TOP_INPUTS_eco2      := flow/scripts/eco_hold.tcl
+TOP_INPUTS_eco2      := flow/scripts/eco_hold.tcl flow/rqu_top/eco_scan_clock.tcl
 TOP_INPUTS_final     := flow/rqu_top/final_rc.tcl \
                         build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.gds
 TOP_INPUTS_sources   := flow/rqu_top/bump_sources.tcl
@@ -156,7 +158,10 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/route.done
 	touch $@
 
 # Slew and hold ECO on the routed top, timed with sign-off's own parasitics
-# of the routed database, with its own GDS
+# of the routed database, with its own GDS. The ring clock pins of the tiles
+# are brought to their clk pins first. Every signal net is routed again,
+# since the incremental route stopped three times in T3 on an old pin whose
+# access a neighbour's wire had taken (DRT-1231).
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key $(TOP_STAMPS)/final.done
 	signoff run signoff/rqu_top.toml --only parasitics -D top_result=$(TOP_RESULTS) \
 	  --out $(TOP_WORK)/eco_parasitics
@@ -166,14 +171,16 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key $(TOP_STAMPS)/final.done
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
 	  ECO_SPEF_SLOW=$(CURDIR)/$(TOP_WORK)/eco_parasitics/parasitics/SS.spef \
-	  ECO_SPEF_FAST=$(CURDIR)/$(TOP_WORK)/eco_parasitics/parasitics/FF.spef ECO_HOLD_MARGIN=6 \
-	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=15 ECO_EDITS=$(CURDIR)/flow/rqu_top/eco_ring_clock.tcl
+	  ECO_SPEF_FAST=$(CURDIR)/$(TOP_WORK)/eco_parasitics/parasitics/FF.spef \
+	  ECO_SPEF_TYPICAL=$(CURDIR)/$(TOP_WORK)/eco_parasitics/parasitics/TT.spef ECO_HOLD_MARGIN=6 \
+	  ECO_REROUTE_ALL=1 ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=15 ECO_EDITS=$(CURDIR)/flow/rqu_top/eco_ring_clock.tcl \
+	  ECO_RING_TARGET_PS=25
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
-# Second round on the first round's database. Sign-off after the first
-# round still found 25 slew misses at SS on the long drain-port wires, setup
-# misses of 2 ps and hold misses of 7 ps at SS on drain inputs.
+# Second round on the first round's database: the scan_clk port buffer, and
+# the slew, setup and hold misses that sign-off's parasitics of the first
+# round still show, with an incremental route of the touched nets
 $(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco2.key $(TOP_STAMPS)/eco.done
 	signoff run signoff/rqu_top.toml --only parasitics -D top_result=$(TOP_ECO1_RESULTS) \
 	  --out $(TOP_WORK)/eco2_parasitics
@@ -183,8 +190,10 @@ $(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco2.key $(TOP_STAMPS)/eco.done
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco2 run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
 	  ECO_SPEF_SLOW=$(CURDIR)/$(TOP_WORK)/eco2_parasitics/parasitics/SS.spef \
-	  ECO_SPEF_FAST=$(CURDIR)/$(TOP_WORK)/eco2_parasitics/parasitics/FF.spef ECO_HOLD_MARGIN=12 \
-	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=30 ECO_REPAIR_SETUP=1 ECO_SETUP_MARGIN=8
+	  ECO_SPEF_FAST=$(CURDIR)/$(TOP_WORK)/eco2_parasitics/parasitics/FF.spef \
+	  ECO_SPEF_TYPICAL=$(CURDIR)/$(TOP_WORK)/eco2_parasitics/parasitics/TT.spef ECO_HOLD_MARGIN=12 \
+	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=30 ECO_REPAIR_SETUP=1 ECO_SETUP_MARGIN=8 \
+	  ECO_EDITS=$(CURDIR)/flow/rqu_top/eco_scan_clock.tcl
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco2 do-6_report do-gds
 	touch $@
 
@@ -249,12 +258,14 @@ top: top-final top-eco top-sources top-flat
 # =============================================================================
 
 # CI stage: the top through global placement against the early tile views,
-# and the early sign-off checks
+# the early sign-off checks and the floorplan and scan targets
 top-ci:
 	$(MAKE) --no-print-directory tile-views-early TILE_EARLY_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory top-gplace TOP_VIEWS=build/rqu_tile/views_early
 	signoff run signoff/rqu_top.toml --early $(TOP_RESULTS)/3_3_place_gp.odb \
 	  -D tile_views=build/rqu_tile/views_early --out build/signoff/ci_early_top
+	$(MAKE) --no-print-directory top-check TOP_CHECK_ODB=$(TOP_RESULTS)/3_3_place_gp.odb \
+	  TOP_VIEWS=build/rqu_tile/views_early
 
 TOP_CHECK_ODB ?= $(TOP_RESULTS)/3_place.odb
 top-check:
@@ -262,9 +273,13 @@ top-check:
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(CURDIR)/$(TOP_CHECK_ODB) CHECK_TARGETS=$(CURDIR)/flow/rqu_top/targets.tcl
 
-# Small picture of the routed top from the final report's image
-top-image-routed: $(TOP_STAMPS)/final.done
-	convert $(TOP_REPORTS)/final_all.webp.png -resize 600x600 -colors 32 PNG8:$(TOP_WORK)/rqu_top_routed.png
+# Small picture of the routed top: stage 1, its distribution to the tiles
+# and the spine's modules, with the supply nets left out
+top-image-routed: $(TOP_STAMPS)/eco2.done
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
+	  IMAGE_FILE=$(TOP_WORK)/rqu_top_routed_full.png \
+	  openroad -gui -no_splash -threads $(TOP_THREADS) flow/rqu_top/picture_routed.tcl
+	convert $(TOP_WORK)/rqu_top_routed_full.png -resize 600x600 -colors 32 PNG8:$(TOP_WORK)/rqu_top_routed.png
 
 top-image: $(TOP_STAMPS)/place.done
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/3_place.odb \

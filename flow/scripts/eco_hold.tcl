@@ -9,6 +9,9 @@ set_propagated_clock [all_clocks]
 # Sign-off's own extraction, one file a corner
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+if { [info exists ::env(ECO_SPEF_TYPICAL)] } {
+  read_spef -corner typical $::env(ECO_SPEF_TYPICAL)
+}
 utl::info FLW 960 "Before the ECO: hold [worst_slack -min -corner fast] ps at FF, setup [worst_slack -max -corner slow] ps at SS."
 
 # =============================================================================
@@ -18,7 +21,7 @@ utl::info FLW 960 "Before the ECO: hold [worst_slack -min -corner fast] ps at FF
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 remove_fillers
@@ -40,35 +43,133 @@ if { [info exists ::env(ECO_REPAIR_SETUP)] && $::env(ECO_REPAIR_SETUP) } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Cells of the routed layout that kept their master are locked, so that
+# legalization moves only new and resized cells. ECO_KEEP_PLACED 0 gives
+# the plain legalization that the tile's ECO was built with.
+set keep [expr { ![info exists ::env(ECO_KEEP_PLACED)] || $::env(ECO_KEEP_PLACED) }]
+set locked {}
+set fresh {}
+foreach inst [expr { $keep ? [$block getInsts] : {} }] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend fresh [get_cells [$inst getName]]
+  }
+}
+
+# A new cell that abuts an old one can cover the only access point of its
+# pin, and the router then stops on that pin (DRT-1231), so new and resized
+# cells keep one site clear on each side
+if { $fresh ne {} } {
+  set_placement_padding -instances $fresh -left 1 -right 1
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # =============================================================================
 # Reroute the touched nets
 # =============================================================================
 
-# Every net of a new or moved cell loses its wires and is routed again
+# Every net of a new or moved cell loses its wires and is routed again.
+# Unless ECO_KEEP_PLACED is 0, a resized cell counts as moved, and every
+# net of a cell beside one is routed again as well, since the new cell may
+# have changed the access to its pins.
 set touched [dict create]
+set changed {}
 set added 0
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] == [$inst getLocation] } {
-    continue
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] location master
+    if { $location == [$inst getLocation] && (!$keep || $master eq [[$inst getMaster] getName]) } {
+      continue
+    }
   }
   if { [dict exists $before $name] } {
     incr moved
   } else {
     incr added
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+  lappend changed $inst
+}
+
+# Cells binned by location, 1 um a bin. A neighbour lies within 0.3 um of
+# a changed cell in its own row or the rows above and below.
+set dbu  [$block getDbUnitsPerMicron]
+set bin  $dbu
+set reach_x [expr { round(0.3 * $dbu) }]
+set reach_y [expr { round(0.27 * $dbu) }]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isCore] } {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend bins "[expr { [$box xMin] / $bin }],[expr { [$box yMin] / $bin }]" $inst
+}
+set neighbours 0
+foreach inst [expr { $keep ? $changed : {} }] {
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $reach_x }]
+  set x1 [expr { [$box xMax] + $reach_x }]
+  set y0 [expr { [$box yMin] - $reach_y }]
+  set y1 [expr { [$box yMax] + $reach_y }]
+  set nearby [list $inst]
+  for { set i [expr { $x0 / $bin - 1 }] } { $i <= $x1 / $bin } { incr i } {
+    for { set j [expr { $y0 / $bin - 1 }] } { $j <= $y1 / $bin } { incr j } {
+      if { ![dict exists $bins "$i,$j"] } {
+        continue
+      }
+      foreach cell [dict get $bins "$i,$j"] {
+        set other [$cell getBBox]
+        if { $cell ne $inst && [$other xMax] > $x0 && [$other xMin] < $x1
+             && [$other yMax] > $y0 && [$other yMin] < $y1 } {
+          lappend nearby $cell
+          incr neighbours
+        }
+      }
+    }
+  }
+  foreach cell $nearby {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
     }
   }
 }
-utl::info FLW 961 "ECO added $added cells and moved $moved, rerouting [dict size $touched] nets."
+if { !$keep } {
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+utl::info FLW 961 "ECO added $added cells and moved or resized $moved, rerouting [dict size $touched] nets of these and $neighbours neighbouring cells."
+# An incremental route can still stop on an old pin whose only access a
+# neighbour's wire now takes (DRT-1231). With ECO_REROUTE_ALL every signal
+# net is routed again along its guides, as in the first detailed route.
+if { [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) && [llength $changed] > 0 } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      dict set touched [$net getName] $net
+    }
+  }
+  utl::info FLW 963 "Every signal net is routed again, [dict size $touched] in all."
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
