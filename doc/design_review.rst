@@ -16,9 +16,10 @@ A row stays open until the test or run in its last column exists and passes.
 Rows R1, R2, R8, R11, R12 and S1 to S4 are closed on the bench, mutant and
 synthesis runs of commit 7c59dfd. R3, R4, R6, R9, R10 and S5 are closed on
 the routed run T2: the tile's sign-off, the top's IR, power and flat timing
-checks and the IR sum. R5 stays open because the top still misses shift hold
-on drain inputs, and R7 because the drain-port registers were not placed at
-the south end. The findings are listed in the following table.
+checks and the IR sum. R5 and R7 are closed on the top's run T3: its sign-off meets
+hold in ``shift`` at SS, TT and FF, and its stage-1 registers lie within
+24.1 um of their south-edge pins with no global routing overflow. The
+findings are listed in the following table.
 
 =====  ========  ====================================================  =========================================================  ======================================  ========
 No.    Severity  Failing case                                          Fix                                                        Covered by                              Status
@@ -30,16 +31,16 @@ R2     high      A commit sent as a layer's last tile starts lands     The commi
                  one tile into the next layer                          row 0 is withheld until it returns, a late commit is
                                                                        applied at the next boundary with the error flag
 R3     high      Stage 5 held a 24-bit add, the exponent select and a  Final add moved to stage 4, all-pairs compare, stage 6     Synthesis and placed timing of the      closed
-                 compare tree (1.1 to 1.5 ns at SS), stage 6 the wire  registers only the four-tile maximum, subtraction and     exponent loop, flat across the
+                 compare tree (1.1 to 1.5 ns at SS), stage 6 the wire  registers only the four-tile maximum, subtraction and       exponent loop, flat across the
                  and three operations                                  clamp ahead of the return wire                             boundary
 R4     high      One feed point a bump at 45 um reads about 3.3% of    Each bump feeds every point of its net's M9 inside a       Top IR run and the IR sum script        closed
                  drop at the top, over its 2.0% share                  16 um landing, at most 2 um apart
-R5     high      ``shift`` hold between the core and ring domains is   The flow's SDC leaves ``test_mode`` and ``scan_en`` free,  Shift-mode hold at FF, both levels      open
+R5     high      ``shift`` hold between the core and ring domains is   The flow's SDC leaves ``test_mode`` and ``scan_en`` free,  Shift-mode hold at FF, both levels      closed
                  never repaired (about -28 ps at FF, 130 endpoints     so repair sees ``scan_clk`` on both trees
                  a tile)
 R6     high      A tile ``test_mode`` port has no load, and its case   The tile has no ``test_mode`` port                         Tile ports, structure and SDC checks    closed
                  analysis matches nothing
-R7     medium    2,050 south-edge pins in a 65 um spine need one pin   Spine width derived from the pin pitch on M5 and M7        Pin placement and south-end congestion  open
+R7     medium    2,050 south-edge pins in a 65 um spine need one pin   Spine width derived from the pin pitch on M5 and M7        Pin placement and south-end congestion  closed
                  per 32 nm
 R8     medium    A core reset after row 30 shifts every later tile     The banks share the core reset, which clears the sender's  Bench run ``test=core_reset``           closed
                  boundary by 31 rows                                   credits and row position
@@ -47,9 +48,9 @@ R9     medium    The drop along the tile's M6 between the top's M7     Tile supp
                  landings is in neither level's figure                 tile and 2.0% top
 R10    medium    A workload of eight tiles is about 40% idle lead-in,  The workload drains at least 16 tiles and prints its       Power window from the workload's        closed
                  so power reads about a third low                      start and end times, which bound the power window          FIGURE lines
-R11    low      A bank with one extra read cycle sends 4 rows in 5    8 credits                                                  Bench run ``test=slow_bank``            closed
+R11    low       A bank with one extra read cycle sends 4 rows in 5    8 credits                                                  Bench run ``test=slow_bank``            closed
                  cycles with 4 credits
-R12    low      ``SIG_W`` moves the tile by only about 6% over its    None to the rule. The tile side is derived from the        First synthesis count of both levels    closed
+R12    low       ``SIG_W`` moves the tile by only about 6% over its    None to the rule. The tile side is derived from the        First synthesis count of both levels    closed
                  range                                                 measured area, and the specification corrects the size
 =====  ========  ====================================================  =========================================================  ======================================  ========
 
@@ -76,10 +77,10 @@ S3     high      Row 0 right behind row 63 with a new scale of         The scale
                  significand (1.5x instead of 6x), because the
                  exponent sum read the scale a stage early
 S4     medium    After 65,536 tiles (3.96 ms) a commit named 2 seems   Tile count modulo 65,536, "already started" from the       Unit test of the sequencer across the   closed
-                 already started and lands three tiles early           signed 16-bit difference, commits at most 32,767 tiles    wrap, from a preloaded count
+                 already started and lands three tiles early           signed 16-bit difference, commits at most 32,767 tiles      wrap, from a preloaded count
                                                                        ahead
-S5     high      In capture (``test_mode`` 1, ``scan_en`` 0) the ring  The skew between each tile's ``clk`` and ``ring_clk`` pins  Tile hold repair with the bound, and a  closed
-                 to core paths of a tile are timed in neither mode.    in test is bounded, the bound enters the tile's hold        flat capture hold check
-                 Skew between the two trees at the tile pins breaks    repair, and a flat capture hold check runs at the top
-                 their hold on the tester
+S5     high      In capture (``test_mode`` 1, ``scan_en`` 0) the ring  The skew between each tile's ``clk`` and ``ring_clk``      Tile hold repair with the bound, and a  closed
+                 to core paths of a tile are timed in neither mode.    pins in test is bounded, the bound enters the tile's        flat capture hold check
+                 Skew between the two trees at the tile pins breaks    hold repair, and a flat capture hold check runs at the
+                 their hold on the tester                              top
 =====  ========  ====================================================  =========================================================  ======================================  ========

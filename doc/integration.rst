@@ -168,8 +168,8 @@ rqu_tile/rqu_tile_*.spef       sign-off parasitics of that       parasitics     
                                database, else its 6_final.spef
 rqu_tile/constraints/          constraints/rqu_tile_*.sdc        func and shift modes, their common part       func, shift
                                                                  and the flow's file
-rqu_top/rqu_top.gds            top after its second ECO round    layout with the tiles' GDS merged             all
-rqu_top/rqu_top.v              top after its second ECO round    netlist, tiles as rqu_tile instances          all
+rqu_top/rqu_top.gds            top after its ECO round           layout with the tiles' GDS merged             all
+rqu_top/rqu_top.v              top after its ECO round           netlist, tiles as rqu_tile instances          all
 rqu_top/rqu_top_*.spef         sign-off parasitics of that       top parasitics only, each tile's SPEF         SS, FF, TT
                                database, else its 6_final.spef   is read per instance with -path
 rqu_top/constraints/           constraints/rqu_top_*.sdc         func, shift and capture modes, their          func, shift,

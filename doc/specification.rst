@@ -205,7 +205,7 @@ The sign is the XOR of the two signs, also for zero and NaN lanes.
 ----------------------------------
 
 The lane exponent is ``L`` = ``ea`` + ``es`` + 1 if P >= 2, and ``ea`` +
-``es`` otherwise, so |value| lies in [2^L, 2^(L+1)). ``L`` lies between -252
+``es`` otherwise, so the magnitude lies in [2^L, 2^(L+1)). ``L`` lies between -252
 and 255 and is carried as a 10-bit two's complement number. The normalized
 significand M = P / 2^(L - ``ea`` - ``es``) lies in [1, 2).
 

@@ -120,3 +120,93 @@ Detailed routing of T3 ended with no violation after 22 min 4 s at 8
 threads (28.1 GB peak). At global route the worst setup slack was +6.0 ps at
 SS (``u_core_reset_sync`` to the drain control clock gate) and the worst
 hold slack +3.2 ps at FF, with the tiles timed by their Liberty views.
+
+6. ECO Rounds
+=============
+
+The ECO round reads sign-off's own SPEF of the routed database at SS, TT and
+FF. Before it, sign-off found hold misses of up to -42.9 ps at FF on five
+scan inputs into tiles (``scan_in[28]`` to ``u_tile7/scan_in[0]``), 72
+slew misses at SS and no miss on a drain input. The ring clock ECO measured
+each tile and added BUFx4 stages where ``clk`` lagged ``ring_clk`` by more
+than 25 ps at SS.
+
+::
+
+   eco_ring_clock: u_tile0 clk lags ring_clk by -43.2 ps at SS after 0 buffers
+   eco_ring_clock: u_tile3 clk lags ring_clk by 14.6 ps at SS after 2 buffers
+   eco_ring_clock: u_tile4 clk lags ring_clk by 25.0 ps at SS after 3 buffers
+   eco_ring_clock: u_tile7 clk lags ring_clk by 14.8 ps at SS after 3 buffers
+
+The incremental route of the touched nets stopped three times, 16 minutes
+in, on a pin that no edit touched.
+
+::
+
+   [ERROR DRT-1231] Pin u_drain_port/g_slice\[6\].slice_data\[182\]$_DFF_P_/SE
+   does not have access point
+
+Rerouting the nets of the cells beside each new cell, then locking the old
+cells and padding the new ones by a site, did not move the stop. Routing
+every signal net again along its guides did: 17,921 nets routed without a
+violation in 17 minutes. The round added 81 cells and resized 42.
+
+A second round was tried for the ``scan_clk`` port buffer and the remaining
+slew, at a 30% slew margin. It added 475 cells and resized 335, stopped on
+DRT-1231 again in its incremental route (``g_slice[6].slice_data[65]/SI``),
+and with every net rerouted gave a worse sign-off: slew 0.905 ns at
+``wire14254/Y`` with 46 fF, and setup -83 ps at SS from
+``u_core_reset_sync`` to the drain control's clock gate. With the old cells
+locked, the legalizer had put new buffers far from their nets in the dense
+band. The round was dropped, and the first round's database is the top's
+result.
+
+==========================  ==============  ==============  ==============
+Sign-off figure             Routed          ECO round       Second round
+                                                            (dropped)
+==========================  ==============  ==============  ==============
+Setup, worst (SS)           +27.0 ps        +22.9 ps        -83.2 ps
+Hold, worst                 -42.9 ps (FF)   +5.0 ps (FF)    pass
+Slew misses (SS)            72, 0.376 ns    57, 0.477 ns    95, 0.905 ns
+Capacitance misses (SS)     0               1, 25.8 fF      58, 46.2 fF
+==========================  ==============  ==============  ==============
+
+7. Sign-off and Own Checks
+==========================
+
+``signoff run signoff/rqu_top.toml --record`` on the ECO database gave:
+
+::
+
+   OPEN  electrical   0 of 13 items passed
+         fail slew/func/SS: 57 pins over; worst u_row_packer/_2059_/B 0.4772 ns (at most 0.32)
+         fail capacitance/func/SS: 1 pins over; worst u_row_packer/wire14093/Y 25.8 fF (at most 23.04)
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN rqu_top (not signed off): 28 passed; open: electrical
+
+Setup is +22.9 ps at SS and hold +5.0 ps at FF, the die 82,348 um2 and the
+workload's power 134.4 mW at TT. The IR sum of both levels is 1.23% on VDD
+and 1.39% on VSS (``scripts/ir_sum.py``), the top's worst VSS point in the
+stage-1 band. Scan shift passes on all 40 chains, SLVT is 0.38% of 173,550
+cells, and the final floorplan check passes.
+
+The flat check fails in every mode on hold of stage 1 to tile 1 at FF.
+
+::
+
+   FAIL  drain_to_tile_hold_fast  -34.2 ps  u_drain_port/g_slice[1].slice_data[109]$_DFF_P_/QN
+                                            -> u_tile1/stage2_data[109]$_DFF_P_/D
+   FAIL  shadow_hold_u_tile7       -8.5 ps  u_tile7/u_ring/g_scale[1].value[10]$_DFF_P_/QN
+                                            -> u_tile7/active_scale[26]$_DFF_P_/D
+
+In the flat path the stage-1 register is clocked at 204.5 ps and the tile's
+register at 339.1 ps. The top's leaf net ``clkbuf_leaf_4_core_root_clk``
+(51.8 fF) and the tile's first clock buffer take 75.5 ps, which the tile's
+view, written from an SDC without a driving cell and so with an ideal clock
+slew, does not hold, and slice 1 lies beside its own tile, so its data wire
+is short. Sign-off times these paths through the view and passes them. In
+capture the ``clk`` pin of tile 7 lags its ``ring_clk`` pin by 31.3 ps at FF,
+while the ring clock ECO measured 14.8 ps at SS. Neither is repaired in
+this run.

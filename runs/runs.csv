@@ -18,3 +18,14 @@ T2-tile,rqu_tile,01d3168,signoff,0.0,0.0,3.5,0,0,20001,2751.6,61.85,after the ho
 T2-top,rqu_top,ef78541,eco1 signoff,-2.4,,-14.5,0,0,,2259.6,,slew 25 pins at SS; setup -2.4 and hold -7.1 ps at SS on drain inputs
 T2-top,rqu_top,aee379c,eco2 signoff,-71.3,,-15.3,0,0,,,,slew 13 pins at SS; drain-port registers far from their pins; signoff/pending
 T3-tile,rqu_tile,aee379c,eco signoff,0.0,0.0,4.1,0,0,20001,2737.2,61.53,rebuilt from the committed flow; hold ECO 16 cells; SIGNOFF PASS (+13.0 ps setup SS); views from the ECO database
+T3x-top,rqu_top,89f3966,grt,,,,2301,,,,,drain regions kept as fences (band 12.4 um); overflow above the band after 5 passes; stopped at pass 24; runs/rqu_top_t3.rst
+T3y-top,rqu_top,89f3966,grt,,,,7412,,,,,band 15.4 um at PLACE_DENSITY 0.45; overflow after 5 passes; stopped
+T3a-top,rqu_top,89f3966,grt,6.0,,5.1,0,,21311,,,regions released after global placement; 3716 HB cells and 2049 BUFx2 on drain inputs; route stopped at 30% for T3
+T3-top,rqu_top,81684f6,place,-363.8,,-0.5,,,12195,40162.0,49.51,stage 1 farthest 24.1 um from its pin; setup on scan_en before the tree only
+T3-top,rqu_top,81684f6,cts,25.8,,3.9,,,19829,,,drain port buffers HB4xp67; 4360 HB cells
+T3-top,rqu_top,81684f6,grt,6.0,,3.2,0,,,,,4 extra passes; 13 more hold buffers
+T3-top,rqu_top,81684f6,route,,,,0,0,,,,22 min at 8 threads; 28.1 GB
+T3-top,rqu_top,81684f6,signoff routed,27.0,,-42.9,0,,,,,hold on 5 scan inputs into tiles; slew 72 pins at SS
+T3-top,rqu_top,81684f6,eco,22.9,,5.0,0,,,,,ring clock ECO; DRT-1231 three times on an untouched pin; every net rerouted
+T3-top,rqu_top,81684f6,eco2 signoff,-83.2,,,0,,,,,dropped: locked legalization displaced new buffers; slew 0.905 ns
+T3-top,rqu_top,81684f6,eco signoff,22.9,,5.0,0,0,15054,2260.7,,SIGNOFF OPEN: electrical only (57 slew pins at SS up to 0.477 ns; scan_clk port buffer); flat hold -34.2 ps stage 1 to tile 1 at FF

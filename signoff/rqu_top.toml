@@ -7,7 +7,7 @@ design  = "designs/rqu_top.json"
 
 [vars]
 tile_views = "build/rqu_tile/views"     # the routed tile's views; CI's early check reads earlier ones
-top_result = "build/rqu_top/flow/results/asap7/rqu_top/eco2"  # the second ECO round on the routed top
+top_result = "build/rqu_top/flow/results/asap7/rqu_top/eco"   # the ECO round on the routed top
 
 [files]
 synth = "build/rqu_top/flow/results/asap7/rqu_top/base/1_2_yosys.v"

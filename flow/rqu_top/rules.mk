@@ -11,8 +11,7 @@ TOP_SDC      ?= constraints/rqu_top_flow.sdc
 TOP_WORK    := build/rqu_top
 TOP_STAMPS  := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/flow/results/asap7/rqu_top/base
-TOP_ECO_RESULTS := $(TOP_WORK)/flow/results/asap7/rqu_top/eco2
-TOP_ECO1_RESULTS := $(TOP_WORK)/flow/results/asap7/rqu_top/eco
+TOP_ECO_RESULTS := $(TOP_WORK)/flow/results/asap7/rqu_top/eco
 TOP_REPORTS := $(TOP_WORK)/flow/reports/asap7/rqu_top/base
 TOP_LOGS    := $(TOP_WORK)/flow/logs/asap7/rqu_top/base
 TOP_VIEWS   ?= build/rqu_tile/views
@@ -52,7 +51,6 @@ TOP_INPUTS_cts       := flow/scripts/cts_repair.tcl $(TOP_SDC) $(TOP_SDC_COMMON)
 TOP_INPUTS_grt       :=
 TOP_INPUTS_route     :=
 TOP_INPUTS_eco       := flow/scripts/eco_hold.tcl flow/rqu_top/eco_ring_clock.tcl
-TOP_INPUTS_eco2      := flow/scripts/eco_hold.tcl flow/rqu_top/eco_scan_clock.tcl
 TOP_INPUTS_final     := flow/rqu_top/final_rc.tcl \
                         build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.gds
 TOP_INPUTS_sources   := flow/rqu_top/bump_sources.tcl
@@ -71,7 +69,6 @@ TOP_SECTIONS_grt       := Routing
 TOP_SECTIONS_route     := Routing
 TOP_SECTIONS_final     := Finishing
 TOP_SECTIONS_eco       := Finishing
-TOP_SECTIONS_eco2      := Finishing
 
 TOP_UPSTREAM_floorplan := synth
 TOP_UPSTREAM_gplace    := floorplan
@@ -82,8 +79,7 @@ TOP_UPSTREAM_grt       := cts
 TOP_UPSTREAM_route     := grt
 TOP_UPSTREAM_final     := route
 TOP_UPSTREAM_eco       := final
-TOP_UPSTREAM_eco2      := eco
-TOP_UPSTREAM_flat      := eco2
+TOP_UPSTREAM_flat      := eco
 
 TOP_SETTINGS := $(TOP_DONT_USE) | $(TOP_SYNTH_DONT_USE) | $(TOP_SDC)
 
@@ -103,9 +99,8 @@ $(TOP_STAMPS)/grt.key:       $(TOP_STAMPS)/cts.key
 $(TOP_STAMPS)/route.key:     $(TOP_STAMPS)/grt.key
 $(TOP_STAMPS)/final.key:     $(TOP_STAMPS)/route.key
 $(TOP_STAMPS)/eco.key:       $(TOP_STAMPS)/final.key
-$(TOP_STAMPS)/eco2.key:      $(TOP_STAMPS)/eco.key
 $(TOP_STAMPS)/sources.key:   $(TOP_STAMPS)/floorplan.key
-$(TOP_STAMPS)/flat.key:      $(TOP_STAMPS)/eco2.key
+$(TOP_STAMPS)/flat.key:      $(TOP_STAMPS)/eco.key
 
 .PHONY: TOP_FORCE
 TOP_FORCE:
@@ -165,9 +160,9 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/route.done
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key $(TOP_STAMPS)/final.done
 	signoff run signoff/rqu_top.toml --only parasitics -D top_result=$(TOP_RESULTS) \
 	  --out $(TOP_WORK)/eco_parasitics
-	@mkdir -p $(TOP_ECO1_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO1_RESULTS)/6_eco_in.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO1_RESULTS)/6_eco_in.sdc
+	@mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
 	  ECO_SPEF_SLOW=$(CURDIR)/$(TOP_WORK)/eco_parasitics/parasitics/SS.spef \
@@ -176,25 +171,6 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key $(TOP_STAMPS)/final.done
 	  ECO_REROUTE_ALL=1 ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=15 ECO_EDITS=$(CURDIR)/flow/rqu_top/eco_ring_clock.tcl \
 	  ECO_RING_TARGET_PS=25
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco do-6_report do-gds
-	touch $@
-
-# Second round on the first round's database: the scan_clk port buffer, and
-# the slew, setup and hold misses that sign-off's parasitics of the first
-# round still show, with an incremental route of the touched nets
-$(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco2.key $(TOP_STAMPS)/eco.done
-	signoff run signoff/rqu_top.toml --only parasitics -D top_result=$(TOP_ECO1_RESULTS) \
-	  --out $(TOP_WORK)/eco2_parasitics
-	@mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_ECO1_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
-	cp $(TOP_ECO1_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
-	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco2 run \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
-	  ECO_SPEF_SLOW=$(CURDIR)/$(TOP_WORK)/eco2_parasitics/parasitics/SS.spef \
-	  ECO_SPEF_FAST=$(CURDIR)/$(TOP_WORK)/eco2_parasitics/parasitics/FF.spef \
-	  ECO_SPEF_TYPICAL=$(CURDIR)/$(TOP_WORK)/eco2_parasitics/parasitics/TT.spef ECO_HOLD_MARGIN=12 \
-	  ECO_REPAIR_DESIGN=1 ECO_SLEW_MARGIN=30 ECO_REPAIR_SETUP=1 ECO_SETUP_MARGIN=8 \
-	  ECO_EDITS=$(CURDIR)/flow/rqu_top/eco_scan_clock.tcl
-	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco2 do-6_report do-gds
 	touch $@
 
 # The feed points are read back from the grid as built
@@ -216,7 +192,7 @@ TOP_LIB_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_LIBS         = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT, \
                      $(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*)))
 
-$(TOP_STAMPS)/flat.done: $(TOP_STAMPS)/flat.key $(TOP_STAMPS)/eco2.done
+$(TOP_STAMPS)/flat.done: $(TOP_STAMPS)/flat.key $(TOP_STAMPS)/eco.done
 	@mkdir -p $(TOP_FLAT)
 	rm -f $(TOP_FLAT)/rqu_top.v $(TOP_FLAT)/rqu_top.spef $(TOP_FLAT)/rqu_tile.v $(TOP_FLAT)/rqu_tile.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flat_extract.tcl RUN_LOG_NAME_STEM=flat_top \
@@ -247,7 +223,7 @@ top-cts:       $(TOP_STAMPS)/cts.done
 top-grt:       $(TOP_STAMPS)/grt.done
 top-route:     $(TOP_STAMPS)/route.done
 top-final:     $(TOP_STAMPS)/final.done
-top-eco:       $(TOP_STAMPS)/eco2.done
+top-eco:       $(TOP_STAMPS)/eco.done
 top-sources:   $(TOP_STAMPS)/sources.done
 top-flat:      $(TOP_STAMPS)/flat.done
 
@@ -275,7 +251,7 @@ top-check:
 
 # Small picture of the routed top: stage 1, its distribution to the tiles
 # and the spine's modules, with the supply nets left out
-top-image-routed: $(TOP_STAMPS)/eco2.done
+top-image-routed: $(TOP_STAMPS)/eco.done
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
 	  IMAGE_FILE=$(TOP_WORK)/rqu_top_routed_full.png \
 	  openroad -gui -no_splash -threads $(TOP_THREADS) flow/rqu_top/picture_routed.tcl

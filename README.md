@@ -7,33 +7,36 @@ MXFP8 E5M2, MXINT8 or MXFP4. It is built in ASAP7 with OpenROAD-flow-scripts
 for a 0.943 ns core clock at SS, as eight hardened `rqu_tile` partitions
 (eight channels each) beside the `rqu_top` spine. The specification is in
 `doc/specification.rst`, the ports and protocols in `doc/interface.rst`, the
-constraints in `doc/constraints.rst` and the review findings in
+constraints in `doc/constraints.rst`, the grid in `doc/power_grid.rst`, the
+integration notes in `doc/integration.rst` and the review findings in
 `doc/design_review.rst`.
 
-![Routed top level: eight tiles beside the spine](runs/pictures/rqu_top_routed.png)
+![Routed top level, run T3: stage 1 of the drain port at the south end (green), its distribution to the tiles (yellow), row pipe, block combiners and row packer, supply nets left out](runs/pictures/rqu_top_routed.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and have
-been through the full `signoff run` in both modes. The top gives SIGNOFF
-OPEN: 28 checks pass, DRC, LVS and IR drop among them, and two stand in
-`signoff/pending` with their figures, a setup miss of 71 ps and a hold miss
-of 15 ps on two drain inputs, and a slew miss on 13 pins of the same wires.
+The design is **not signed off**. Figures are from run T3 (`runs/runs.csv`,
+`runs/rqu_top_t3.rst`, `runs/signoff.csv`). Both levels were built by the
+flow of commit 81684f6, whose tile layout stages are those of commit
+aee379c, and the sign-off runs, own checks and this table come from the
+commit that last changed this table, which also drops the top's second ECO
+round.
 
-The tile gives **SIGNOFF PASS** in both modes (`signoff run
-signoff/rqu_tile.toml`, run T2 with its hold ECO, recorded in
-`runs/signoff.csv`). The signed-off tile was built by the flow of commit
-01d3168. Commit aee379c later moved the four scan-out port buffers that
-stitching adds into the core at global placement, which the CI floorplan
-check needed, and the tile has not been rebuilt with that change since.
+The tile gives **SIGNOFF PASS** in both modes, rebuilt from the committed
+flow at 69.12 um (`signoff run signoff/rqu_tile.toml`, recorded in
+`runs/signoff.csv`). Its hold ECO ran with the legalization that
+`flow/scripts/eco_hold.tcl` keeps under `ECO_KEEP_PLACED=0`. The top gives
+**SIGNOFF OPEN**: 28 checks pass, timing at all corners and modes, DRC, LVS,
+IR drop, power and gatesim among them. Only `electrical` is open, and it
+stands in `signoff/pending` with its figures (slew on 57 pins at SS up to
+0.477 ns, one pin at 25.8 fF, and no port buffer on `scan_clk`). The flat
+timing check, one of the project's own checks, fails on hold of the stage-1
+to tile 1 paths at FF (-34.2 ps), which the tile's Liberty view does not
+show, and on the ring shadow paths of tile 7 in capture (-8.5 ps).
 
 ## Targets and measured figures
 
-Figures come from run T2 of both levels in `runs/runs.csv` and from their
-sign-off reports. The tile was made with the flow of commit 01d3168. The top
-was routed with the flow of commit 7cb3498 and its ECO rounds and flat check
-come from the commit that last changed this table, which also holds its
-second ECO round and the capture endpoints of the flat check.
+The targets and the run T3 figures are listed below.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -41,24 +44,29 @@ second ECO round and the capture endpoints of the flat check.
 | Latency | at most 13 cycles | 10 | every bench run |
 | Bench runs | pass at both levels | 12 of 12 pass, RTL and both netlists | `signoff` bench and gatesim |
 | Coverage | 90% lines and branches | tile 100/100%, top 100/99.0% | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 | tile 28 of 30, 20 of 20; top 30 of 30, 20 of 20 | `signoff` mutants |
-| Tile setup / hold | 0 or better | +14.1 ps at SS / +3.5 ps at FF | tile sign-off, T2 ECO |
-| Top setup / hold | 0 or better | -71.3 ps at SS (1 endpoint) / -15.3 ps at SS in shift (open) | top sign-off after 2 ECO rounds |
-| Top slew | at most 0.32 ns | 0.433 ns on 13 pins at SS (open) | top sign-off |
-| Tile utilization | 62%, square | 61.85%, 69.12 um square | `scripts/floorplan_check.tcl` |
+| Mutants | 26 of 30, 14 of 20 | tile 30 of 30, 20 of 20; top 30 of 30, 20 of 20 | `signoff` mutants |
+| Tile setup / hold | 0 or better | +13.0 ps at SS / +4.1 ps at FF | tile sign-off, T3 |
+| Top setup / hold | 0 or better | +22.9 ps at SS / +5.0 ps at FF | top sign-off, T3 |
+| Top slew | at most 0.32 ns | 0.477 ns on 57 pins at SS (open) | top sign-off, T3 |
+| Stage 1 from its pin | at most 30 um | 24.1 um farthest, 0 over | `make top-check` on the placed top |
+| Tile outline | at most 4,778 um2 | 4,777.6 um2, 61.53% utilization | tile sign-off, `scripts/floorplan_check.tcl` |
+| Top outline | at most 82,350 um2 | 82,348 um2 (281.88 x 292.14 um) | top sign-off |
 | Top channels | at most 10 um | 9.02 um widest | `scripts/floorplan_check.tcl` |
-| Instances | about 197,000 planned | 175,615 (tile 20,001, top 15,607) | `scripts/slvt_share.tcl` |
-| SLVT share | at most 32% | 0.43% of the unit | `scripts/slvt_share.tcl` |
-| IR drop, sum of levels | 2.4% at 1.0x power | VDD 1.00%, VSS 1.00% | `scripts/ir_sum.py` on both sign-off reports |
+| Instances | about 197,000 planned | 173,550 without taps and fill (tile 19,812, top 15,054) | `scripts/slvt_share.tcl` |
+| SLVT share | at most 32% | 0.38% of the unit | `scripts/slvt_share.tcl` |
+| IR drop, sum of levels | 2.4% at 1.0x power | VDD 1.23%, VSS 1.39% (1.54% and 1.73% at 1.25x) | `scripts/ir_sum.py` on both sign-off reports |
 | Power over the workload | reported | tile 13.8 mW, unit 134.4 mW at TT | `signoff` power |
-| Scan chains | shift through every chain | all 36 top chains (163 to 920 flops) and the 4 tile chains pass | `scripts/scan_shift.py` |
-| Exponent loop, flat | positive | +248.4 ps setup at SS, +51.2 ps hold at FF | `flow/rqu_top/flat_timing.tcl` |
-| Tile clk to ring_clk skew in test | at most 60 ps | 53.1 ps worst (tile 7, SS) | `flow/rqu_top/flat_timing.tcl`, capture |
-| Capture hold, ring shadows | positive | +14.9 ps worst (tile 7) | `flow/rqu_top/flat_timing.tcl`, capture |
+| Scan chains | shift through every chain | all 36 top chains and the 4 tile chains pass | `scripts/scan_shift.py` |
+| Drain inputs, hold cells | reported | 2 an input, the port buffer made HB4xp67 and one more, 4,394 after the tree (T2: 4,058 with long wires) | `runs/rqu_top_t3.rst` |
+| Exponent loop, flat | positive | +79.1 ps setup at SS, +6.2 ps hold at FF | `flow/rqu_top/flat_timing.tcl` |
+| Tile clk to ring_clk skew in test | at most 60 ps | -40.2 ps worst (tile 0, SS) | `flow/rqu_top/flat_timing.tcl`, capture |
+| Flat hold, stage 1 to tile | positive | -34.2 ps at FF, tile 1 (open) | `flow/rqu_top/flat_timing.tcl` |
+| Flat hold, ring shadows in capture | positive | -8.5 ps at FF, tile 7 (open) | `flow/rqu_top/flat_timing.tcl`, capture |
 | Routing and DRC | no violation | 0 at both levels | `signoff` routing and drc |
 
 The SIG_W sizing and the first routed tile are recorded in
-`runs/rqu_tile_synthesis.rst` and `runs/rqu_tile_trial.rst`.
+`runs/rqu_tile_synthesis.rst` and `runs/rqu_tile_trial.rst`, runs T1 and T2
+of the top in `runs/rqu_top_routed.rst`, and run T3 in `runs/rqu_top_t3.rst`.
 
 ## Test command
 
@@ -80,47 +88,61 @@ pictures.
 ## Build and sign-off
 
 `make` builds the tile (through its hold ECO and its views, written one
-corner a session), the top (through its two ECO rounds, the bump feed points
-and the flat timing check) and the hand-off folder `build/handoff`. `make
+corner a session from the ECO database), the top (through its ECO round,
+the bump feed points and the flat timing check) and the hand-off folder
+`build/handoff` (`scripts/handoff.py`, with a manifest of checksums). `make
 signoff` then runs `signoff run --record` on both levels and the project's
 own checks (`make own-checks`: scan shift, SLVT share, IR sum and the final
 floorplan check). `make scripts-test` runs those checks on failing inputs
-from `tests/cases/`. Each flow stage reruns only when the content of its
-inputs changes.
+from `tests/cases/`. `make top-check` holds the placed top to its floorplan
+and scan targets, and CI runs it on the top after global placement. Each
+flow stage reruns only when the content of its inputs changes.
 
 ## Closed
 
-- Specification, interface, numerics, constraints and review documents.
+- Specification, interface, numerics, constraints, grid, integration and
+  review documents.
 - Bit-exact reference model, full-size RTL (SIG_W 20) and the self-checking
-  testbench, with coverage and mutants in CI.
-- Both levels routed to GDS; the tile signed off in both modes.
-- Own checks: scan shift simulation, four-state reset simulation, SLVT
-  share, IR sum, floorplan and channel check, flat timing in func, shift
-  and capture.
+  testbench, with coverage and mutants in CI. The tile's own testbench
+  (`tb/rqu_tile_tb.sv`) and a fixed-scale vector tile catch the two tile
+  mutants that survived.
+- The tile rebuilt from the committed flow and signed off in both modes, its
+  views written from the database after its hold ECO.
+- Stage 1 of the drain port within 30 um of its pins, global routing without
+  overflow, and top timing met at SS, TT and FF in both modes.
+- Own checks on the T3 databases: scan shift of all 40 chains, SLVT share,
+  IR sum, final floorplan and channels, and the top floorplan and scan
+  targets (also in CI).
 
 ## Open
 
-- Top timing and slew on drain inputs (`signoff/pending`). The drain-port
-  registers of slices 4 to 7 were placed 114 to 248 um from their pins at
-  the south edge, against the 30 um planned for stage 1. Two ECO rounds moved
-  the misses but cannot shorten the wires. The fix is a placement region for
-  the drain-port registers at the south end of the spine, and a new top run.
-- The tile has not been rebuilt with commit aee379c (scan-out buffers placed
-  in the core at stitching), so `make` from a clean checkout gives a tile
-  that has not itself been through sign-off.
-- Two tile mutants survive (a bit of the alignment mask and bit 0 of the
-  no-exponent constant in the lane maximum). The bars pass, but no test
-  catches them yet.
-- The top floorplan targets of `make top-check` still hold the die of an
-  earlier tile size, and that check is not in CI. `scripts/floorplan_check.tcl`
-  is the one run on the final top.
+- Top `electrical` (`signoff/pending`): slew on 57 pins at SS, mostly in the
+  row packer and on the scan enables of drain slice 1, one pin at 25.8 fF,
+  and no port buffer on `scan_clk`. The ECO round repaired slew on the SPEF
+  of the old routes and then rerouted every net, which lengthened some. A
+  second round that was to add the `scan_clk` buffer made slew and setup
+  worse and was dropped (`runs/rqu_top_t3.rst`, section 6).
+- Flat timing (own check, `make top-flat`): hold of stage 1 to tile 1 misses
+  by 34.2 ps at FF in every mode. The flat path shows the tile's registers
+  clocked 135 ps after the stage-1 registers of their slice, 75 ps of it on
+  the top's leaf wire into the tile's clock pin and the tile's first buffer,
+  which the tile's view, written with an ideal clock slew, leaves out.
+  Sign-off through the view passes these paths. In shift and capture the
+  ring shadow paths of tile 7 miss hold by 8.5 ps at FF, where its `clk`
+  pin lags `ring_clk` by 31.3 ps; the ring clock ECO measures the lag at SS
+  only. The next round repairs hold to the tile pins with the flat margin
+  and measures the ring lag at both corners.
+- ECO on the routed top: the incremental route stops on DRT-1231 at pins that
+  no edit touched, so the round routes every signal net again.
+- The grid note and the integration note give the figures of run T2, and the
+  release run of both levels from a clean build has not been made.
 - The flat check in shift holds `scan_en` at 1 on the flip-flops' SE pins
   rather than at the port, because OpenSTA passes no edge through a clock gate
   whose SE is held at 1. In capture it leaves the SI pins out, which scan_en
   0 makes don't-care.
-- The ECO rounds rebuild their databases but not their tile views. The
-  tile's ECO adds delay cells on paths inside the tile only, and the views
-  are from the routed tile before it.
+- The tile's extra testbench counts only for its coverage and mutants; a
+  release counts the design's own bench alone, where mutant 22 of the tile
+  is not visible at any top-level port.
 
 ## RTL freeze
 
