@@ -210,3 +210,12 @@ is short. Sign-off times these paths through the view and passes them. In
 capture the ``clk`` pin of tile 7 lags its ``ring_clk`` pin by 31.3 ps at FF,
 while the ring clock ECO measured 14.8 ps at SS. Neither is repaired in
 this run.
+
+A further round was tried on the first round's database, without locking
+the old cells: a BUFx12f at the ``scan_clk`` pin, two more BUFx4 stages
+ahead of ``u_tile7/ring_clk``, and 356 HB4xp67 cells on the drain pins of
+tiles 0 and 1 whose hold through the view at FF was under 45 ps, then slew,
+setup and hold repair at a 20% slew margin. It added 408 cells and moved or
+resized 853, and then ran for 30 minutes on one thread in the incremental
+global route without reaching detailed routing, so it was stopped. It is not
+part of the flow.

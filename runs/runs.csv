@@ -29,3 +29,4 @@ T3-top,rqu_top,81684f6,signoff routed,27.0,,-42.9,0,,,,,hold on 5 scan inputs in
 T3-top,rqu_top,81684f6,eco,22.9,,5.0,0,,,,,ring clock ECO; DRT-1231 three times on an untouched pin; every net rerouted
 T3-top,rqu_top,81684f6,eco2 signoff,-83.2,,,0,,,,,dropped: locked legalization displaced new buffers; slew 0.905 ns
 T3-top,rqu_top,81684f6,eco signoff,22.9,,5.0,0,0,15054,2260.7,,SIGNOFF OPEN: electrical only (57 slew pins at SS up to 0.477 ns; scan_clk port buffer); flat hold -34.2 ps stage 1 to tile 1 at FF
+T3-top,rqu_top,ca5a06a,eco round 2 trial,,,,,,,,,scan_clk buffer, tile 7 ring stages, 356 drain hold cells at tiles 0 and 1; stalled 30 min in incremental global route; stopped

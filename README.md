@@ -130,8 +130,10 @@ flow stage reruns only when the content of its inputs changes.
   Sign-off through the view passes these paths. In shift and capture the
   ring shadow paths of tile 7 miss hold by 8.5 ps at FF, where its `clk`
   pin lags `ring_clk` by 31.3 ps; the ring clock ECO measures the lag at SS
-  only. The next round repairs hold to the tile pins with the flat margin
-  and measures the ring lag at both corners.
+  only. A round with the `scan_clk` buffer, two more ring stages at tile 7
+  and delay cells on the drain pins of tiles 0 and 1 stalled in its
+  incremental global route and was stopped (`runs/rqu_top_t3.rst`,
+  section 7), so these misses and `electrical` remain for the next run.
 - ECO on the routed top: the incremental route stops on DRT-1231 at pins that
   no edit touched, so the round routes every signal net again.
 - The grid note and the integration note give the figures of run T2, and the
