@@ -6,7 +6,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 .PHONY: all tile top handoff signoff own-checks scan-check slvt-check ir-sum \
-        floorplan-check scripts-test bench ci clean
+        floorplan-check strap-tracks scripts-test bench ci clean
 
 all: tile top handoff
 
@@ -63,7 +63,7 @@ signoff:
 CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads 1
 
 # The flat check reads the tile's own hold figure from its sign-off report
-own-checks: scan-check slvt-check ir-sum floorplan-check top-flat
+own-checks: scan-check slvt-check ir-sum floorplan-check strap-tracks top-flat
 
 scan-check:
 	python3 scripts/scan_shift.py --top rqu_tile --netlist $(TILE_ECO_RESULTS)/6_final.v \
@@ -74,6 +74,11 @@ scan-check:
 
 slvt-check:
 	SLVT_DBS="$(TILE_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb" $(CHECK_OPENROAD) scripts/slvt_share.tcl
+
+# The tile's routing tracks under and beside its straps, for the grid note
+strap-tracks:
+	STRAP_TRACKS_ARGS="--odb $(TILE_ECO_RESULTS)/6_final.odb" \
+	  openroad -python -no_splash -exit scripts/strap_tracks.py
 
 ir-sum:
 	python3 scripts/ir_sum.py build/signoff/rqu_tile/report.json build/signoff/rqu_top/report.json

@@ -54,6 +54,10 @@ step bench_top  signoff run signoff/rqu_top.toml  --only lock,design,bench,cover
 # Tile flow through global placement, with its stop checks
 step tile_flow make tile-ci
 
+# Strap track count on its hand-written cases and the placed tile
+step strap_tracks env TILE_ODB=build/rqu_tile/flow/results/asap7/rqu_tile/base/3_3_place_gp.odb \
+  TESTS_OUT=build/ci/strap_tracks bash tests/scripts/run.sh grid
+
 # Top through global placement against early tile views, with its early checks
 step top_flow make top-ci
 

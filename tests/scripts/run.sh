@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-groups=${*:-scan slvt ir floorplan}
+groups=${*:-scan slvt ir floorplan grid}
 out=${TESTS_OUT:-build/h2/tests}
 mkdir -p "$out"
 export TMPDIR=/tmp
@@ -167,6 +167,30 @@ if [[ " $groups " == *" ir "* ]]; then
   top_report=${TOP_REPORT:-build/signoff/rqu_top/report.json}
   if have ir_levels "$tile_report" "$top_report"; then
     expect_pass ir_levels python3 scripts/ir_sum.py "$tile_report" "$top_report"
+  fi
+fi
+
+# =============================================================================
+# Strap tracks
+# =============================================================================
+
+# The DEF case is written by hand; each sed file breaks it in one way
+if [[ " $groups " == *" grid "* ]]; then
+  lef_dir=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/lef
+  strap_lefs="$lef_dir/asap7_tech_1x_201209.lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef"
+  strap_tracks() {
+    STRAP_TRACKS_ARGS="$*" openroad -python -no_splash -exit scripts/strap_tracks.py
+  }
+  expect_pass strap_tracks_case strap_tracks --lef $strap_lefs --def tests/cases/strap_tracks_case.def
+  sed -f tests/cases/strap_tracks_close.sed tests/cases/strap_tracks_case.def >"$out/strap_tracks_close.def"
+  expect_fail strap_tracks_close clearance_M5 \
+    strap_tracks --lef $strap_lefs --def "$out/strap_tracks_close.def"
+  sed -f tests/cases/strap_tracks_no_strap.sed tests/cases/strap_tracks_case.def >"$out/strap_tracks_no_strap.def"
+  expect_fail strap_tracks_no_strap tracks_M5 \
+    strap_tracks --lef $strap_lefs --def "$out/strap_tracks_no_strap.def"
+
+  if have strap_tracks_tile "$tile_odb"; then
+    expect_pass strap_tracks_tile strap_tracks --odb "$tile_odb"
   fi
 fi
 
