@@ -21,8 +21,8 @@ document (RQU Requantization Unit: Interface), budgets and exceptions in the
 constraints document (RQU Requantization Unit: Constraints), and the grid in
 the power grid note (RQU Requantization Unit: Power Grid).
 
-Figures are from release run R1 (``runs/release_r1.rst``), built from
-commits 911f1ae and ce7fc35. Figures that rest on the tile's abstract or timing model are
+Figures are from release run R2 (``runs/release_r2.rst``), one
+``make signoff`` at commit c6dbcd8 from an empty build folder. Figures that rest on the tile's abstract or timing model are
 marked as estimates.
 
 2. Clocks
@@ -46,7 +46,7 @@ Clock port    Period  Pin edge   Mode   Source and path inside
 
 In test, the top brings ``scan_clk`` to the ``clk`` and ``ring_clk`` pins
 of each tile within 60 ps of each other (constraints document, section 3.2).
-The flat check of run R1 measured 25.4 ps at most (tile 0, SS; ``clk``
+The flat check of run R2 measured 25.4 ps at most (tile 0, SS; ``clk``
 later than ``ring_clk``) and -21.5 ps (tile 1, SS).
 
 3. Resets
@@ -93,8 +93,8 @@ Ports                                Edge   Clock     Outside (ps)  Port registe
 ===================================  =====  ========  ============  ==================================================
 
 The pins were placed on 2,051 south, 529 north, 69 west and 75 east
-positions in the R1 top floorplan. Outputs are timed with a 10 fF load. Run
-R1 meets every budget at SS, TT and FF in ``func`` and ``shift``: worst
+positions in the R2 top floorplan. Outputs are timed with a 10 fF load. Run
+R2 meets every budget at SS, TT and FF in ``func`` and ``shift``: worst
 setup +59.8 ps (SS, func) and worst hold +1.0 ps (FF, shift), with the
 port registers' clock skew within the port bound (29.3 ps of 47.2 ps on
 ``clk`` at SS). These figures time the tiles by their Liberty views, so
@@ -108,7 +108,7 @@ setup +153.6 ps at SS).
 Every chain shifts on ``scan_clk`` in ``shift`` mode, with ``test_mode`` and
 ``scan_en`` at 1. In ``func`` the chain ports are timed against the clock of
 the chain's registers. The chains and their lengths are listed in the
-following table, as ``scripts/scan_shift.py`` traced them in the R1 netlists
+following table, as ``scripts/scan_shift.py`` traced them in the R2 netlists
 (``build/checks/scan_top/shift_scan_clk.log`` and
 ``build/checks/scan_tile``). ASAP7's scan flip-flop has only an inverted
 output, so a chain with an odd number of inversions returns its data
@@ -135,13 +135,13 @@ The block has one supply pair, VDD and VSS, at 0.7 V in the TT corner
 where its IR drop is signed off. The package must place the bump
 checkerboard of the specification, section 8, on the block's own origin:
 bump (i, j) at (22.5 + 45i, 22.5 + 45j) um, VDD where i + j is even. On the
-R1 die of 281.880 x 292.140 um this gives 6 x 6 bumps, 18 of each net, and
+R2 die of 281.880 x 292.140 um this gives 6 x 6 bumps, 18 of each net, and
 the block is fed at 288 points per net on its M9 straps under the bumps'
 16 um landings (power grid note, section 3.3). M8 and M9 carry only power,
 so chip routing must not use them over the block.
 
 Each tile's supply pins are its M6 strap areas under the top's M7 straps,
-372 VDD and 341 VSS pin shapes (power grid note, section 2.3). The run R1
+372 VDD and 341 VSS pin shapes (power grid note, section 2.3). The run R2
 drops are 0.1319% (VDD) and 0.1469% (VSS) in the tile and 1.2063% and
 1.1823% at the top. The top figures see each tile only through its pins and
 its own run's power, so they are estimates inside the tile area. Their sums
@@ -195,4 +195,4 @@ views are written is given in the constraints document, section 6.1.
 
 Since run T3 the tile views are written from the tile database after its
 hold ECO, the database that its GDS and netlist come from, one corner a
-session. The hand-off of run R1 takes them with no reason in its manifest.
+session. The hand-off of run R2 takes them with no reason in its manifest.

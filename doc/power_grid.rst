@@ -21,11 +21,12 @@ and by ``flow/rqu_top/grid.tcl`` at the top, with the feed points written by
 ``flow/rqu_top/bump_sources.tcl`` into ``signoff/rqu_top_power.toml``.
 
 Design values are taken from these scripts. Counts and positions are read
-from the databases of release run R1 (``runs/release_r1.rst``, built from commits
-911f1ae and ce7fc35) with ``scripts/grid_census.tcl``: the tile after its hold ECO and
-the top floorplan. They equal those of the earlier runs T2 and R0, since the
-grid scripts did not change. IR and power figures are taken from the
-sign-off reports of run R1. Each table names the run and the file in its
+from the databases of release run R2 (``runs/release_r2.rst``, one
+``make signoff`` at commit c6dbcd8) with ``scripts/grid_census.tcl``: the
+tile after its hold ECO and the top floorplan. ``grid_census.tcl`` gives the
+same lines on the R1 databases, and the counts equal those of the earlier
+runs T2 and R0, since the grid scripts did not change. IR and power figures
+are taken from the sign-off reports of run R2. Each table names the run and the file in its
 last column, so that the figures of a later run replace them there. Lengths
 are in um and positions are centre lines, measured from the lower-left corner of the die
 of each level.
@@ -45,10 +46,10 @@ which is VSS on every layer.
 Layer  Direction   Use         Width  Pitch   Offset  Count (VDD,  Source
                                                       VSS)
 =====  ==========  ==========  =====  ======  ======  ===========  =====================================
-M1     horizontal  rail        0.018  0.540   0.000   124, 125     grid_plan.tcl; R1 tile database
-M2     horizontal  rail        0.018  0.540   0.000   124, 125     grid_plan.tcl; R1 tile database
-M5     vertical    strap       0.120  0.810   0.300   82, 83       grid_plan.tcl; R1 tile database
-M6     horizontal  strap, pin  0.288  2.160   0.513   31, 31       grid_plan.tcl; R1 tile database
+M1     horizontal  rail        0.018  0.540   0.000   124, 125     grid_plan.tcl; R2 tile database
+M2     horizontal  rail        0.018  0.540   0.000   124, 125     grid_plan.tcl; R2 tile database
+M5     vertical    strap       0.120  0.810   0.300   82, 83       grid_plan.tcl; R2 tile database
+M6     horizontal  strap, pin  0.288  2.160   0.513   31, 31       grid_plan.tcl; R2 tile database
 =====  ==========  ==========  =====  ======  ======  ===========  =====================================
 
 The M5 straps run 66.47 um (VDD) and 67.01 um (VSS), and the M6 straps
@@ -59,7 +60,7 @@ its own net. M3 and M4 carry no straps.
 --------------
 
 The tile grid uses pdngen's default via arrays, since ``flow/rqu_tile/grid.tcl``
-gives no cut pitch. They are listed in the following table, read from the R1
+gives no cut pitch. They are listed in the following table, read from the R2
 tile database. The cut pitch is the cut size plus the cut spacing along the
 row of cuts.
 
@@ -88,32 +89,36 @@ listed in the following table, in the tile's own frame.
 =====  ==========  ========================  =============  ==============================
 Net    Pin shapes  Landing centres (x)       Straps under   Source
 =====  ==========  ========================  =============  ==============================
-VDD    372         4.86 + 5.4k, k = 0 to 11  31 M6 straps   R1 tile database, FLW-0913
-VSS    341         7.56 + 5.4k, k = 0 to 10  31 M6 straps   R1 tile database, FLW-0913
+VDD    372         4.86 + 5.4k, k = 0 to 11  31 M6 straps   R2 tile database, FLW-0913
+VSS    341         7.56 + 5.4k, k = 0 to 10  31 M6 straps   R2 tile database, FLW-0913
 =====  ==========  ========================  =============  ==============================
 
 2.4 Routing tracks taken by the straps
 --------------------------------------
 
 The straps take M5 and M6 tracks that tile routing needs at 62% utilization.
-The share is derived from the R1 tile database as follows. A track inside
-the core is lost if a wire of minimum width on it would lie closer to a strap
-edge than 0.072 um, the spacing that the technology LEF's SPACINGTABLE gives
-M5 and M6 next to metal wider than 0.025 and 0.033 um. The routed DEF of
-the T2 tile was read as a check: no M5 or M6 signal wire lies closer than
-0.072 um to a strap edge. That check was not repeated on the R1 tile. The strap pitch of 0.81 um is not a multiple of the
-0.048 um M5 track pitch, so a strap costs five or six M5 tracks depending on
-its position. The results are given in the following table.
+The share is counted on the R2 tile database by ``scripts/strap_tracks.py``
+(``make strap-tracks``). A track inside the core is under a strap if a wire
+of the layer's minimum width on it (0.024 um on M5, 0.032 um on M6) would
+overlap strap metal, and lost if that wire would lie closer to a strap edge
+than 0.072 um, the spacing that the technology LEF's SPACINGTABLE gives M5
+and M6 next to metal wider than 0.025 and 0.033 um. The script also measures
+every signal wire and via pad of M5 and M6 against the straps: on the R2
+tile none lies closer than 0.072 um (nearest 0.072 um on M5, 0.079 um on
+M6), so routing used no lost track. The strap pitch of 0.81 um is not a
+multiple of the 0.048 um M5 track pitch, so a strap costs five or six M5
+tracks depending on its position. The results are given in the following
+table.
 
 =====  ===========  ======================  ==================  =========================
-Layer  Core tracks  Under the strap metal   Lost to spacing     Routed on the layer (R1)
+Layer  Core tracks  Under the strap metal   Lost to spacing     Routed on the layer (R2)
 =====  ===========  ======================  ==================  =========================
-M5     1395         506 (36.3%)             980 (70.3%)         2,429 um
+M5     1395         484 (34.7%)             980 (70.3%)         2,429 um
 M6     1046         310 (29.6%)             450 (43.0%)         918 um
 =====  ===========  ======================  ==================  =========================
 
 The routed lengths are ``wire_length_M5_um`` and ``wire_length_M6_um`` of the
-R1 tile ``report.json``. The free tracks are 66.96 um long, so the M5 tracks
+R2 tile ``report.json``. The free tracks are 66.96 um long, so the M5 tracks
 left free (415) hold 27,790 um of wire, of which routing used 8.7%, and the
 free M6 tracks (596) hold 39,910 um, of which routing used 2.3%.
 
@@ -124,7 +129,7 @@ free M6 tracks (596) hold 39,910 um, of which routing used 2.3%.
 ---------------------
 
 The top's rails, straps and meshes are listed in the following table, read
-from ``flow/rqu_top/grid.tcl`` and the R1 top floorplan database
+from ``flow/rqu_top/grid.tcl`` and the R2 top floorplan database
 (``build/rqu_top/flow/results/asap7/rqu_top/base/2_floorplan.odb``). The first centre is given for each net in
 die coordinates.
 
@@ -133,13 +138,13 @@ Layer  Direction   Where             Width  Pitch  First centre        Count    
                                                    (VDD, VSS)          (VDD,
                                                                        VSS)
 =====  ==========  ================  =====  =====  ==================  ========  ==========================
-M1     horizontal  spine, channels   0.018  0.540  1.350, 1.080        537, 538  grid.tcl; R1 top database
-M2     horizontal  spine, channels   0.018  0.540  1.350, 1.080        537, 538  grid.tcl; R1 top database
-M5     vertical    spine, channels   0.120  5.400  4.080, 1.380        52, 52    outline.tcl; R1 top database
-M6     horizontal  spine, channels   0.288  2.160  2.673, 1.593        134, 135  grid.tcl; R1 top database
-M7     vertical    whole die         0.544  5.400  5.940, 8.640        51, 51    grid.tcl; R1 top database
-M8     horizontal  whole die         2.000  7.500  5.625, 9.375        39, 38    grid.tcl; R1 top database
-M9     vertical    whole die         2.000  7.500  5.625, 9.375        37, 37    grid.tcl; R1 top database
+M1     horizontal  spine, channels   0.018  0.540  1.350, 1.080        537, 538  grid.tcl; R2 top database
+M2     horizontal  spine, channels   0.018  0.540  1.350, 1.080        537, 538  grid.tcl; R2 top database
+M5     vertical    spine, channels   0.120  5.400  4.080, 1.380        52, 52    outline.tcl; R2 top database
+M6     horizontal  spine, channels   0.288  2.160  2.673, 1.593        134, 135  grid.tcl; R2 top database
+M7     vertical    whole die         0.544  5.400  5.940, 8.640        51, 51    grid.tcl; R2 top database
+M8     horizontal  whole die         2.000  7.500  5.625, 9.375        39, 38    grid.tcl; R2 top database
+M9     vertical    whole die         2.000  7.500  5.625, 9.375        37, 37    grid.tcl; R2 top database
 =====  ==========  ================  =====  =====  ==================  ========  ==========================
 
 The spine's M5 straps run at the M7 pitch instead of the tile's 0.81 um,
@@ -154,7 +159,7 @@ on a bump row or column.
 --------------
 
 The via arrays of the top are listed in the following table, read from the
-R1 top database. The rails, the M2 to M5 stacks and the M5 to M6 arrays are
+R2 top database. The rails, the M2 to M5 stacks and the M5 to M6 arrays are
 the same as in the tile (section 2.2).
 
 =========  ===============================  =================  =========  ==========  ===========  =================================
@@ -178,7 +183,7 @@ The bump contract and the feed points are listed in the following table.
 =======================  ====================================================  ===================================
 Item                     Value                                                 Source
 =======================  ====================================================  ===================================
-Die                      281.880 x 292.140 um                                  R1 top database
+Die                      281.880 x 292.140 um                                  R2 top database
 Bump pitch               45 um, bump (i, j) at (22.5 + 45i, 22.5 + 45j) um     specification, section 8
 Checkerboard             VDD where i + j is even, 6 x 6 bumps, 18 VDD, 18 VSS  bump_sources.tcl; rqu_top_power.toml
 Landing                  16 um square centred on the bump                      bump_sources.tcl
@@ -209,7 +214,7 @@ top    193.1 mA   2.0%     14.0          0.073 ohm           0.044 ohm          
 =====  =========  =======  ============  ==================  ===================  =======================
 
 The tile's widths and pitches are checked against this current under
-uniform load over the core (4,483.6 um2, ``core_area_um2`` of the R1 tile
+uniform load over the core (4,483.6 um2, ``core_area_um2`` of the R2 tile
 in ``runs/signoff.csv``), which gives 4.41 uA per um2. The drop of each part
 is given in the following table, with the via resistances (V2 and V3 17.2
 ohm, V4 and V5 11.8 ohm a cut) and the sheet resistances (M1 1.268, M2 0.832,
@@ -248,10 +253,10 @@ tile's M6 pin shapes and at the top's 288 feed points per net.
 =====  ====  ========  =========  ======================================================================  ===============  ======================================
 Level  Rail  Drop (%)  Drop (mV)  Location                                                                Margin (points)  Run and source
 =====  ====  ========  =========  ======================================================================  ===============  ======================================
-tile   VDD   0.1319    0.923      ``clkbuf_1_1__f_stage7_clk`` (34.452, 49.950)                           0.268 of 0.4     R1, build/signoff/rqu_tile/report.json
-tile   VSS   0.1469    1.030      ``clkbuf_1_1__f_stage4_clk`` (34.074, 50.220)                           0.253 of 0.4     R1, build/signoff/rqu_tile/report.json
-top    VDD   1.2063    8.44       ``u_drain_port/_2632_`` (174.285, 7.290)                                0.794 of 2.0     R1, build/signoff/rqu_top/report.json
-top    VSS   1.1823    8.28       ``hold13324`` (105.489, 4.320)                                          0.818 of 2.0     R1, build/signoff/rqu_top/report.json
+tile   VDD   0.1319    0.923      ``clkbuf_1_1__f_stage7_clk`` (34.452, 49.950)                           0.268 of 0.4     R2, build/signoff/rqu_tile/report.json
+tile   VSS   0.1469    1.030      ``clkbuf_1_1__f_stage4_clk`` (34.074, 50.220)                           0.253 of 0.4     R2, build/signoff/rqu_tile/report.json
+top    VDD   1.2063    8.44       ``u_drain_port/_2632_`` (174.285, 7.290)                                0.794 of 2.0     R2, build/signoff/rqu_top/report.json
+top    VSS   1.1823    8.28       ``hold13324`` (105.489, 4.320)                                          0.818 of 2.0     R2, build/signoff/rqu_top/report.json
 =====  ====  ========  =========  ======================================================================  ===============  ======================================
 
 The top's figures see each tile only through its LEF pins and its own
@@ -260,7 +265,7 @@ points lie in the stage-1 band of the drain port at the south edge of the
 spine, 4.3 to 7.3 um above the die's south edge and 7 to 10 um south of
 the first bump row's landings (edge at 14.5 um), at a drain port gate and
 a hold cell of the drain inputs. The drops of the
-two levels are added per rail by ``scripts/ir_sum.py``, run on the two R1
+two levels are added per rail by ``scripts/ir_sum.py``, run on the two R2
 reports, as the following table shows. The sum at 1.25 times the power is
 the sum at 1.0 times the power multiplied by 1.25, because static drop is
 linear in the load current.
@@ -282,13 +287,13 @@ runs the workload ``test=workload`` in mode ``func`` at the TT corner
 ================================  ======================  =======================  ========================================
 Figure                            Tile                    Top (unit)               Run and source
 ================================  ======================  =======================  ========================================
-Power                             13.83 mW                135.16 mW                R1, report.json ``power_mw``
-Tiles within the top's figure     --                      8 x 13.83 mW             R1, top report.json power note
+Power                             13.83 mW                135.16 mW                R2, report.json ``power_mw``
+Tiles within the top's figure     --                      8 x 13.83 mW             R2, top report.json power note
 Top logic alone                   --                      24.51 mW                 135.16 less 110.65 mW (``macro_power_mw``)
-Corner and mode                   TT, func                TT, func                 R1, report.json power item ``total``
-Window                            411.62 to 1376.31 ns    411.62 to 1376.31 ns     R1, report.json power note
+Corner and mode                   TT, func                TT, func                 R2, report.json power item ``total``
+Window                            411.62 to 1376.31 ns    411.62 to 1376.31 ns     R2, report.json power note
                                   of the run's 1421.1 ns  of the run's 1421.1 ns
-Annotated pins                    100% of 65,926          100% of 45,716           R1, report.json power item ``annotated``
+Annotated pins                    100% of 65,926          100% of 45,716           R2, report.json power item ``annotated``
 ================================  ======================  =======================  ========================================
 
 Glitch power is not counted, because the activity comes from a run without

@@ -198,5 +198,6 @@ threads, well inside a session.
 
 - The top's worst hold is +1.0 ps at FF in shift, against the ECO round's
   own reading of +6.0 ps: the round times its new wires by estimate.
-- R1 was two starts of ``make signoff`` at two commits; a single start at
-  the landing commit from an empty folder has not been made.
+- R1 was two starts of ``make signoff`` at two commits. The single start
+  at one commit from an empty folder is run R2 (``runs/release_r2.rst``),
+  whose figures equal R1's.

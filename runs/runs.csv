@@ -39,3 +39,5 @@ R0-top,rqu_top,e482428,eco signoff,63.2,,3.6,0,0,15341,2319.1,50.16,SIGNOFF FAIL
 R1-top,rqu_top,911f1ae,final,,,,0,0,,,,release build; stopped at sign-off's extraction before the ECO round: clock leaf net named like a buffer (u_row_pipe/clkleaf12050)
 R1-tile,rqu_tile,911f1ae,signoff,13.0,0.0,4.1,0,0,19812,2737.2,61.53,release build from an empty folder; views equal R0's; SIGNOFF PASS with --record and --release; runs/release_r1.rst
 R1-top,rqu_top,ce7fc35,eco signoff,59.8,,1.0,0,0,15324,2318.8,50.16,hold-only ECO round with incremental route (19 hold and 3 ring cells); SIGNOFF PASS with --record and --release; all own checks pass
+R2-tile,rqu_tile,c6dbcd8,signoff,13.0,0.0,4.1,0,0,19812,2737.2,61.53,release run: one make signoff from an empty folder (2 h 29 min); SIGNOFF PASS with --record and --release; figures equal R1's; runs/release_r2.rst
+R2-top,rqu_top,c6dbcd8,eco signoff,59.8,,1.0,0,0,15324,2318.8,50.16,release run; hold -8.9 ps before and +6.0 ps after the ECO round on its own reading; SIGNOFF PASS with --record and --release; all own checks pass

@@ -11,27 +11,27 @@ constraints in `doc/constraints.rst`, the grid in `doc/power_grid.rst`, the
 integration notes in `doc/integration.rst` and the review findings in
 `doc/design_review.rst`.
 
-![Routed top level, release run R1: stage 1 of the drain port at the south end (green), its distribution to the tiles (yellow), row pipe, block combiners and row packer, supply nets left out](runs/pictures/rqu_top_routed.png)
+![Routed top level, release run R2: stage 1 of the drain port at the south end (green), its distribution to the tiles (yellow), row pipe, block combiners and row packer, supply nets left out](runs/pictures/rqu_top_routed.png)
 
 ## Status
 
 Both levels are **signed off**: `signoff run` gives **SIGNOFF PASS** for
 `rqu_tile` and for `rqu_top` in `func` and `shift`, with `--record` and
 with `--release`, and every one of the project's own checks passes, all on
-release run R1 (`runs/release_r1.rst`). `signoff/pending` is empty.
+release run R2 (`runs/release_r2.rst`). `signoff/pending` is empty.
 
-Every figure below comes from R1 alone. R1 ran `make signoff` at 8 threads
-in a fresh clone whose `build/` started empty: the tile was built by the
-flow of commit 911f1ae and the top by that of commit ce7fc35, which
-rebuilt the top from its clock tree onward after the first start stopped
-at sign-off's extraction (a clock leaf net named like a buffer). R1 is
-therefore one build folder with two starts of `make signoff` at two
-commits; a single start at the landing commit has not been made. Commits
-after ce7fc35 change records and documents only.
+Every figure below comes from R2 alone. R2 is one start of
+`make signoff RUN=R2` at commit c6dbcd8, at 8 threads, in a fresh clone
+whose `build/` started empty; it ended after 2 h 29 min with exit 0, and
+`signoff run --release` then passed on both levels from the same build.
+Its figures equal those of the earlier run R1 (`runs/release_r1.rst`),
+and its layouts differ from R1's only in their date fields. Commits after
+c6dbcd8 change records, documents and the strap track count
+(`scripts/strap_tracks.py`, run on the R2 tile afterwards).
 
 ## Targets and measured figures
 
-| Target | Limit | Measured (run R1) | Source |
+| Target | Limit | Measured (run R2) | Source |
 |---|---|---|---|
 | Row rate | 64 cycles a tile | 64 | bench `test=workload` |
 | Latency | at most 13 cycles | 10 | every bench run |
@@ -42,7 +42,7 @@ after ce7fc35 change records and documents only.
 | Top setup / hold | 0 or better | +59.8 ps at SS / +1.0 ps at FF (shift) | top sign-off |
 | Top slew / capacitance | 0.32 ns / Liberty limit | 0.315 ns worst (SS) / 15.2 fF of 23.04 | top sign-off `electrical` |
 | Clock slew | at most 60 ps | 55.7 ps worst (TT) | top sign-off `clocks` |
-| Stage 1 from its pin | at most 30 um | 22.5 um farthest, 0 over, after global placement | `make top-check` on the R1 build |
+| Stage 1 from its pin | at most 30 um | 22.5 um farthest, 0 over, after global placement | `make top-check` on the R2 build |
 | Tile outline | at most 4,778 um2 | 4,777.6 um2, 61.53% utilization | tile sign-off |
 | Top outline | at most 82,350 um2 | 82,348 um2 (281.88 x 292.14 um) | top sign-off |
 | Instances | about 197,000 planned | 173,820 without taps and fill (tile 19,812, top 15,324) | `scripts/slvt_share.tcl` |
@@ -55,23 +55,25 @@ after ce7fc35 change records and documents only.
 | Exponent loop, flat | positive | +73.3 ps setup at SS, +31.7 ps hold at FF | `flow/rqu_top/flat_timing.tcl` |
 | Tile clk to ring_clk skew in test | at most 60 ps | -21.5 to +25.4 ps | `flow/rqu_top/flat_timing.tcl`, capture |
 | Routing and DRC | no violation | 0 at both levels | `signoff` routing and drc |
-| `make signoff` time | inside one session | stages 132.8 min, about 2 h 15 min with sign-off and checks | `scripts/stage_times.py` |
+| `make signoff` time | inside one session | 2 h 29 min from an empty folder (stages 114.1 min) | `runs/release_r2.rst`, `scripts/stage_times.py` |
 
 The SIG_W sizing and the first routed tile are recorded in
 `runs/rqu_tile_synthesis.rst` and `runs/rqu_tile_trial.rst`, runs T1 and T2
 of the top in `runs/rqu_top_routed.rst`, run T3 in `runs/rqu_top_t3.rst`,
 the causes of the T3 misses and their trial in `runs/rqu_top_t4.rst`, and
-the trial build R0 and the release run R1 in `runs/release_r1.rst`.
+the trial build R0 and run R1 in `runs/release_r1.rst`, and the release run
+R2 in `runs/release_r2.rst`.
 
 ## Release 1.0
 
-Release 1.0 is the layout of run R1, built from commits 911f1ae (tile) and
-ce7fc35 (top), with `signoff run --release` passing on both levels from
-the same build. `make handoff` collected the tile's GDS, abstract, Liberty
-at SS, FF and TT, netlist, SPEF and SDC, the top's GDS, netlist, SPEF and
-SDC, the grid scripts and a manifest (`scripts/handoff.py`) into
-`build/handoff`; the grid is described in `doc/power_grid.rst` and the
-integration in `doc/integration.rst`, both with R1 figures.
+Release 1.0 is the layout of run R2, built by one `make signoff` at commit
+c6dbcd8, with `signoff run --release` passing on both levels from the same
+build. `make handoff` collected the tile's GDS, abstract, Liberty at SS,
+FF and TT (each written in a session of its own), netlist, SPEF and SDC,
+the top's GDS, netlist, SPEF and SDC, the grid scripts and a manifest of
+checksums naming run R2 and the clean commit c6dbcd8 (`scripts/handoff.py`)
+into `build/handoff`; the grid is described in `doc/power_grid.rst` and the
+integration in `doc/integration.rst`, both with R2 figures.
 
 ## Test command
 
@@ -83,7 +85,8 @@ make ci
 sequencer's tile-count wrap test, the four-state reset simulation,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 tile through global placement with its stop checks, the floorplan target
-check and `signoff run --early`, and the top through global placement
+check and `signoff run --early`, the strap track count on its cases and on
+the placed tile, and the top through global placement
 against early tile views with `signoff run --early`. The installed `signoff`
 command is required: it is the project's sign-off, and only SIGNOFF PASS is
 signed off. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD,
@@ -97,8 +100,8 @@ corner a session from the ECO database), the top (through its hold ECO
 round and the bump feed points) and the hand-off folder `build/handoff`.
 `make signoff` builds both levels, runs `signoff run --record` on each,
 the project's own checks (`make own-checks`: scan shift, SLVT share, IR
-sum, the final floorplan check and the flat timing check, which reads the
-tile's sign-off report) and then collects the hand-off with sign-off's
+sum, the final floorplan check, the tile's strap track count and the flat
+timing check, which reads the tile's sign-off report) and then collects the hand-off with sign-off's
 parasitics, printing each step's start and end. `scripts/stage_times.py`
 tabulates the stages' wall time and memory. `make scripts-test` runs the own
 checks on failing inputs from `tests/cases/`. `make top-check` holds the
@@ -109,24 +112,27 @@ inputs or of its own settings changes.
 ## Closed
 
 - Specification, interface, numerics, constraints, grid, integration and
-  review documents; the grid and integration notes give the R1 figures.
+  review documents; the grid and integration notes give the R2 figures.
 - Bit-exact reference model, full-size RTL (SIG_W 20) and the self-checking
   testbench, with coverage and mutants in CI. The tile's own testbench
   (`tb/rqu_tile_tb.sv`) and a fixed-scale vector tile catch the two tile
   mutants that survived.
 - Both levels SIGNOFF PASS in both modes with `--record` and `--release`
-  (run R1), the tile's views written from the database after its hold ECO.
+  (run R2), the tile's views written from the database after its hold ECO.
 - Stage 1 of the drain port within 30 um of its pins; no slew, capacitance,
   clock slew or port buffer miss at the top; a hold-only ECO round with an
   incremental route.
-- Own checks on the R1 databases: scan shift of all 40 chains, SLVT share,
+- One `make signoff` from an empty build folder at one commit (R2, 2 h 29 min),
+  and the hand-off collected from it.
+- Own checks on the R2 databases: scan shift of all 40 chains, SLVT share,
   IR sum, final floorplan and channels, flat timing in func, shift and
   capture; the top floorplan and scan targets in CI.
+- The strap track count and signal clearance of the grid note, by
+  `scripts/strap_tracks.py` on the R2 tile (no signal shape within 0.072 um
+  of a strap), with its failing cases in `make scripts-test` and CI.
 
 ## Open
 
-- R1 is two starts of `make signoff` at two commits in one build folder
-  that started empty; one start at one commit has not been made.
 - The top's worst hold is +1.0 ps at FF in shift, so little that any change
   of the top needs a new ECO round; its ECO round read +6.0 ps on its own
   estimate of the new wires.
@@ -137,8 +143,9 @@ inputs or of its own settings changes.
 - The tile's extra testbench counts only for its coverage and mutants; a
   release counts the design's own bench alone, where mutant 22 of the tile
   is not visible at any top-level port (tile 29 of 30 at release).
-- The track-spacing check of the grid note (section 2.4) was read on the
-  T2 tile and not repeated on R1; the R1 grid counts equal T2's.
+- `make own-checks` includes `make strap-tracks` only from commit 7a3317f
+  on, so R2's own `make signoff` did not run it; it was run by hand on the
+  R2 tile database with that commit's script.
 
 ## RTL freeze
 
