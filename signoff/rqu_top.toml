@@ -9,6 +9,11 @@ design  = "designs/rqu_top.json"
 tile_views = "build/rqu_tile/views"     # the routed tile's views; CI's early check reads earlier ones
 top_result = "build/rqu_top/flow/results/asap7/rqu_top/eco"   # the ECO round on the routed top
 
+# The narrower spine's own target, tighter than the specification's bound
+[[goal]]
+figure = "die_area_um2"
+max    = 65000
+
 [files]
 synth = "build/rqu_top/flow/results/asap7/rqu_top/base/1_2_yosys.v"
 odb   = "$top_result/6_final.odb"

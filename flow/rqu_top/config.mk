@@ -48,6 +48,19 @@ export PRE_FLOORPLAN_TCL   = $(RQU_TOP_FLOW)/die.tcl
 export TILE_EDGE_GAP       = 1.08
 export TILE_ROW_GAP        = 2.0
 
+# The drain port and clk pins take every second free track of M3, M5 and
+# M7, which sets the spine's least width. Every free track of M5 and M7
+# alone gave a 4 um shorter span, but the slices at its ends then reached
+# past their pins and one register lay 30.2 um from its pin after placement.
+# The stage-1 band can widen the spine by column steps until its farthest
+# register, with the shift that legalization gave it before, is inside the
+# stage-1 bound.
+export SOUTH_PIN_LAYERS     = M3 M5 M7
+export SOUTH_PIN_STEP       = 2
+export DRAIN_BAND_LIMIT     = 30.0
+export DRAIN_BAND_MARGIN    = 1.2
+export DRAIN_REGION_DENSITY = 0.5
+
 export POST_FLOORPLAN_TCL  = $(RQU_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(RQU_TOP_FLOW)/tiles.tcl
 export PDN_TCL             = $(RQU_TOP_FLOW)/grid.tcl
@@ -82,7 +95,6 @@ export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(RQU_TILE_VIEWS)/rqu_tile_fast.
 
 # Stage 1 of the drain port is held under its pins through global placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RQU_TOP_FLOW)/pre_place.tcl
-export DRAIN_REGION_DENSITY         = 0.5
 export DRAIN_REGION_TYPE            = INCLUSIVE
 export DRAIN_PORT_BUFFER            = HB4xp67_ASAP7_75t_L
 

@@ -20,55 +20,8 @@ set site      [expr { round(0.054 * $dbu) }]
 # Members
 # -----------------------------------------------------------------------------
 
-# Slice registers and clock gates by name, then the output inverters that
-# the scan swap adds behind each register's QN
-set slices {}
-set control {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [regexp {^u_drain_port/g_slice\\?\[([0-9]+)\\?\]\.} $name -> slice] } {
-    dict lappend slices $slice $inst
-  } elseif { [string match u_drain_port/* $name] || [string match u_drain_sequencer/* $name] } {
-    lappend control $inst
-  }
-}
-if { [dict size $slices] != 8 || [llength $control] == 0 } {
-  utl::error FLW 960 "drain_region: found [dict size $slices] drain slices and [llength $control] control cells."
-}
-
-set owner [dict create]
-dict for {slice members} $slices {
-  foreach inst $members {
-    dict set owner [$inst getName] $slice
-  }
-}
-foreach inst $control {
-  if { [string match INV* [[$inst getMaster] getName]] } {
-    foreach iterm [$inst getITerms] {
-      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
-        continue
-      }
-      foreach driver [[$iterm getNet] getITerms] {
-        set name [[$driver getInst] getName]
-        if { [$driver isOutputSignal] && [dict exists $owner $name] } {
-          dict lappend slices [dict get $owner $name] $inst
-        }
-      }
-    }
-  }
-}
-set moved [dict create]
-dict for {slice members} $slices {
-  foreach inst $members {
-    dict set moved [$inst getName] 1
-  }
-}
-set control [lmap inst $control {
-  if { [dict exists $moved [$inst getName]] } {
-    continue
-  }
-  set inst
-}]
+source [file join [file dirname [info script]] drain_members.tcl]
+lassign [drain_members $block] slices control
 
 # -----------------------------------------------------------------------------
 # Pins and areas

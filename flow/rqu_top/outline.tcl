@@ -35,9 +35,9 @@ proc outline::port_count { patterns } {
   return [llength [get_ports -quiet $patterns]]
 }
 
-# Pins take every second track left free by the supply straps. A strap
+# Pins take every step-th track left free by the supply straps. A strap
 # pair per pitch blocks its two widths and one track beside each edge.
-proc outline::pins_per_micron { layers } {
+proc outline::pins_per_micron { layers step } {
   set density 0.0
   foreach name $layers {
     set pitch [outline::microns [[[ord::get_db_tech] findLayer $name] getPitch]]
@@ -46,7 +46,7 @@ proc outline::pins_per_micron { layers } {
       lassign [dict get $outline::straps $name] width strap_pitch
       set blocked [expr { 2.0 * ($width + 2.0 * $pitch) / $strap_pitch }]
     }
-    set density [expr { $density + (1.0 - $blocked) / (2.0 * $pitch) }]
+    set density [expr { $density + (1.0 - $blocked) / ($step * $pitch) }]
   }
   return $density
 }
@@ -100,8 +100,10 @@ set outline::halo_y $::env(MACRO_ROWS_HALO_Y)
 # Spine width from the south-edge pins
 # -----------------------------------------------------------------------------
 
-set outline::vertical_pins_per_micron   [outline::pins_per_micron {M5 M7}]
-set outline::horizontal_pins_per_micron [outline::pins_per_micron {M4 M6}]
+set outline::south_layers $::env(SOUTH_PIN_LAYERS)
+set outline::south_step   $::env(SOUTH_PIN_STEP)
+set outline::vertical_pins_per_micron   [outline::pins_per_micron $outline::south_layers $outline::south_step]
+set outline::horizontal_pins_per_micron [outline::pins_per_micron {M4 M6} 2]
 
 set outline::south_ports [outline::port_count {drn_* clk}]
 set outline::south_span  [expr { $outline::south_ports / $outline::vertical_pins_per_micron }]
@@ -131,7 +133,43 @@ set outline::core_y0 [outline::snap_up $outline::edge_gap $outline::row_height]
 set outline::west_x [outline::snap_up $outline::core_x0 $outline::x_grid]
 set outline::east_x [expr { $outline::west_x + [outline::snap_up \
   [expr { $outline::tile_width + $outline::spine_min }] $outline::column_step] }]
+
+# -----------------------------------------------------------------------------
+# Spine width from the stage-1 band
+# -----------------------------------------------------------------------------
+
+# The band holds the drain port's slices at the region density across the
+# spine's rows (drain_region.tcl). Its farthest register is taken at the
+# band's top edge, half a slice width aside from its pin, plus the shift
+# that legalization gave the band in earlier runs. The spine widens by
+# column steps until that distance is inside the stage-1 bound.
+source [file join [file dirname [info script]] drain_members.tcl]
+set outline::band_area 0.0
+dict for {slice members} [lindex [drain_members [ord::get_db_block]] 0] {
+  set outline::band_area [expr { $outline::band_area + [drain_cell_area $members] }]
+}
+set outline::band_limit  $::env(DRAIN_BAND_LIMIT)
+set outline::band_margin $::env(DRAIN_BAND_MARGIN)
+
+proc outline::band { east_x } {
+  set rows [expr { $east_x - $outline::west_x - $outline::tile_width - 2.0 * $outline::halo_x }]
+  set height [expr { ceil($outline::band_area / $::env(DRAIN_REGION_DENSITY) / $rows / $outline::row_height) \
+    * $outline::row_height }]
+  set farthest [expr { $outline::core_y0 + $height + $rows / 16.0 + $outline::band_margin }]
+  return [list $height $farthest]
+}
+
+set outline::pin_spine_width [expr { $outline::east_x - $outline::west_x - $outline::tile_width }]
+lassign [outline::band $outline::east_x] outline::band_height outline::band_farthest
+while { $outline::band_farthest > $outline::band_limit } {
+  set outline::east_x [expr { $outline::east_x + $outline::column_step }]
+  lassign [outline::band $outline::east_x] outline::band_height outline::band_farthest
+}
 set outline::spine_width [expr { $outline::east_x - $outline::west_x - $outline::tile_width }]
+
+# -----------------------------------------------------------------------------
+# Tile rows
+# -----------------------------------------------------------------------------
 
 set row_y [outline::snap_up $outline::core_y0 $outline::y_grid]
 set outline::row_y [list $row_y]
@@ -177,9 +215,12 @@ set outline::core [list $outline::core_x0 $outline::core_y0 $core_x1 $core_y1]
 # -----------------------------------------------------------------------------
 
 puts [format "outline: tile %.3f x %.3f um" $outline::tile_width $outline::tile_height]
-puts [format "outline: %d south pins at %.2f per um span %.2f um, spine %.3f um" \
-  $outline::south_ports $outline::vertical_pins_per_micron $outline::south_span \
-  $outline::spine_width]
+puts [format "outline: %d south pins on %s at %.2f per um span %.2f um, spine %.3f um for the pins" \
+  $outline::south_ports $outline::south_layers $outline::vertical_pins_per_micron \
+  $outline::south_span $outline::pin_spine_width]
+puts [format "outline: stage-1 band %.1f um2, %.2f um tall, farthest register %.2f um (bound %.1f um)" \
+  $outline::band_area $outline::band_height $outline::band_farthest $outline::band_limit]
+puts [format "outline: spine %.3f um" $outline::spine_width]
 puts [format "outline: %d west and %d east pins span %.2f um, channels %s um" \
   $outline::west_ports $outline::east_ports $outline::side_span \
   [lmap gap $outline::channels { format %.3f $gap }]]

@@ -31,9 +31,9 @@ proc strap_intervals { layer_name axis band_lo band_hi } {
   return $intervals
 }
 
-# Every second track between lo and hi that no strap blocks, for each
+# Every step-th track between lo and hi that no strap blocks, for each
 # layer, merged and sorted
-proc pin_slots { layers axis lo hi band_lo band_hi } {
+proc pin_slots { layers step axis lo hi band_lo band_hi } {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set slots {}
@@ -64,8 +64,12 @@ proc pin_slots { layers axis lo hi band_lo band_hi } {
         lappend free $track
       }
     }
-    foreach {track skipped} $free {
-      lappend slots [list [expr { double($track) / $dbu }] $name]
+    set index 0
+    foreach track $free {
+      if { $index % $step == 0 } {
+        lappend slots [list [expr { double($track) / $dbu }] $name]
+      }
+      incr index
     }
   }
   return [lsort -real -index 0 $slots]
@@ -141,7 +145,7 @@ lappend south {*}[bus_bits drn_valid] {*}[bus_bits clk] {*}[bus_bits drn_credit]
 foreach index {7 5 3 1} {
   lappend south {*}[tile_group $drain_bits $index $tile_bits]
 }
-place_edge $south [pin_slots {M5 M7} x $spine_x0 $spine_x1 0 [expr { $core_y0 + $band }]] south
+place_edge $south [pin_slots $outline::south_layers $outline::south_step x $spine_x0 $spine_x1 0 [expr { $core_y0 + $band }]] south
 
 # -----------------------------------------------------------------------------
 # North edge: write port
@@ -158,7 +162,7 @@ lappend north {*}[bus_bits wr_scale*] {*}[bus_bits wr_valid]
 foreach index {1 3 5 7} {
   lappend north {*}[tile_group $write_bits $index $element_bits]
 }
-place_edge $north [pin_slots {M5 M7} x $spine_x0 $spine_x1 \
+place_edge $north [pin_slots {M5 M7} 2 x $spine_x0 $spine_x1 \
   [expr { $core_y1 - $band }] $outline::die_height] north
 
 # -----------------------------------------------------------------------------
@@ -170,11 +174,11 @@ set channel_y1 [expr { [lindex $outline::row_y 2] - $outline::halo_y }]
 
 set west [concat [bus_bits ring_in_valid] [bus_bits ring_in_data*] [bus_bits rst_n] \
   [bus_bits ring_clk] [bus_bits ring_rst_n] [bus_bits ring_out_valid] [bus_bits ring_out_data*]]
-place_edge $west [pin_slots {M4 M6} y $channel_y0 $channel_y1 0 [expr { $core_x0 + $band }]] west
+place_edge $west [pin_slots {M4 M6} 2 y $channel_y0 $channel_y1 0 [expr { $core_x0 + $band }]] west
 
 set east [concat [bus_bits scan_in*] [bus_bits test_mode] [bus_bits scan_clk] \
   [bus_bits scan_en] [bus_bits scan_out*]]
-place_edge $east [pin_slots {M4 M6} y $channel_y0 $channel_y1 \
+place_edge $east [pin_slots {M4 M6} 2 y $channel_y0 $channel_y1 \
   [expr { $core_x1 - $band }] $outline::die_width] east
 
 # -----------------------------------------------------------------------------

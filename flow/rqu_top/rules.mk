@@ -40,11 +40,13 @@ TOP_SDC_COMMON := $(dir $(TOP_SDC))rqu_top_common.sdc
 TOP_INPUTS_synth     := $(sort $(wildcard $(TOP_RTL)/*.sv)) $(TOP_SDC) $(TOP_SDC_COMMON) \
                         flow/rqu_top/synth_blackbox.tcl
 TOP_INPUTS_floorplan := flow/rqu_top/outline.tcl flow/rqu_top/die.tcl flow/rqu_top/tiles.tcl \
+                        flow/rqu_top/drain_members.tcl \
                         flow/rqu_top/grid.tcl flow/rqu_top/pins.tcl flow/scripts/grid_plan.tcl \
                         flow/scripts/scan_swap.tcl $(TOP_VIEWS)/rqu_tile.lef \
                         $(TOP_VIEWS)/rqu_tile_slow.lib $(TOP_VIEWS)/rqu_tile_typical.lib \
                         $(TOP_VIEWS)/rqu_tile_fast.lib
-TOP_INPUTS_gplace    := flow/rqu_top/pre_place.tcl flow/rqu_top/drain_region.tcl flow/rqu_top/post_place.tcl \
+TOP_INPUTS_gplace    := flow/rqu_top/pre_place.tcl flow/rqu_top/drain_region.tcl flow/rqu_top/drain_members.tcl \
+                        flow/rqu_top/post_place.tcl \
                         flow/scripts/scan_stitch.tcl flow/scripts/scan_trace.tcl
 TOP_INPUTS_place     := flow/scripts/place_repair.tcl flow/scripts/place_reports.tcl
 TOP_INPUTS_cts       := flow/rqu_top/post_cts.tcl flow/rqu_top/clock_leaves.tcl flow/scripts/cts_repair.tcl $(TOP_SDC) $(TOP_SDC_COMMON)
@@ -89,9 +91,14 @@ TOP_UPSTREAM_flat      := eco
 # limit, up to 0.390 ns at SS, where none had before it (runs/release_r1.rst).
 TOP_ECO_ARGS := ECO_HOLD_MARGIN=6 ECO_KEEP_PLACED=1 ECO_RING_TARGET_PS=25
 
+# Rounds of the ECO loop, and the hold at every corner that ends it early,
+# the flow's own hold margin
+TOP_ECO_ROUNDS     := 1 2 3
+TOP_ECO_SETTLED_PS := 5
+
 # Settings that every stage's key holds, and those of one stage alone
 TOP_SETTINGS     := $(TOP_DONT_USE) | $(TOP_SYNTH_DONT_USE) | $(TOP_SDC)
-TOP_SETTINGS_eco := $(TOP_ECO_ARGS)
+TOP_SETTINGS_eco := $(TOP_ECO_ARGS) $(TOP_ECO_ROUNDS) $(TOP_ECO_SETTLED_PS)
 
 $(TOP_STAMPS)/%.key: TOP_FORCE
 	@mkdir -p $(@D)
@@ -164,21 +171,39 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/route.done
 
 # Hold ECO on the routed top, timed with sign-off's own parasitics of the
 # routed database, with its own GDS. The ring clock pins of the tiles are
-# brought to their clk pins first. The old cells stay where they are, and
-# the touched nets are routed again with the nets around their pins
-# (flow/scripts/eco_hold.tcl).
+# brought to their clk pins first, in the first round only. The old cells
+# stay where they are, and the touched nets are routed again with the nets
+# around their pins (flow/scripts/eco_hold.tcl).
+#
+# A round sizes its new cells and wires by estimate, and in R2 the one round
+# read +6.0 ps of hold where sign-off then found +1.0 ps. Each later round
+# therefore starts from sign-off's extraction of the round before, and the
+# first round that finds hold at the flow's margin ends the loop unchanged.
+TOP_ECO_ROUND = $(TOP_WORK)/eco_round$(1)
+
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key $(TOP_STAMPS)/final.done
-	signoff run signoff/rqu_top.toml --only parasitics -D top_result=$(TOP_RESULTS) \
-	  --out $(TOP_WORK)/eco_parasitics
 	@mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_RESULTS)/6_eco_settled
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
-	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco run \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
-	  ECO_SPEF_SLOW=$(CURDIR)/$(TOP_WORK)/eco_parasitics/parasitics/SS.spef \
-	  ECO_SPEF_FAST=$(CURDIR)/$(TOP_WORK)/eco_parasitics/parasitics/FF.spef \
-	  ECO_SPEF_TYPICAL=$(CURDIR)/$(TOP_WORK)/eco_parasitics/parasitics/TT.spef \
-	  ECO_EDITS=$(CURDIR)/flow/rqu_top/eco_ring_clock.tcl $(TOP_ECO_ARGS)
+	@set -e; for round in $(TOP_ECO_ROUNDS); do \
+	  folder=$(call TOP_ECO_ROUND,$$round); rm -rf $$folder; mkdir -p $$folder; \
+	  cp $(TOP_ECO_RESULTS)/6_eco_in.odb $$folder/6_final.odb; \
+	  ln -s $(CURDIR)/$(TOP_RESULTS)/6_final.gds $$folder/6_final.gds; \
+	  echo "rqu_top: ECO round $$round"; \
+	  signoff run signoff/rqu_top.toml --only parasitics -D top_result=$$folder \
+	    --out $$folder/parasitics_run; \
+	  if [ $$round = 1 ]; then edits=ECO_EDITS=$(CURDIR)/flow/rqu_top/eco_ring_clock.tcl; \
+	  else edits=ECO_SETTLED_PS=$(TOP_ECO_SETTLED_PS); fi; \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_$$round \
+	    ECO_SPEF_SLOW=$(CURDIR)/$$folder/parasitics_run/parasitics/SS.spef \
+	    ECO_SPEF_FAST=$(CURDIR)/$$folder/parasitics_run/parasitics/FF.spef \
+	    ECO_SPEF_TYPICAL=$(CURDIR)/$$folder/parasitics_run/parasitics/TT.spef \
+	    $$edits $(TOP_ECO_ARGS); \
+	  if [ -f $(TOP_ECO_RESULTS)/6_eco_settled ]; then break; fi; \
+	  cp $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_in.odb; \
+	done
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 

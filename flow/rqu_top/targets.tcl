@@ -20,15 +20,15 @@ set targets(tile_open_edge_um)    1.08
 # Signal pins by port name, the first rule that matches binds. The ring,
 # reset and test pins are on M4 and M6, which cannot cross a tile, so they
 # stand in the channel between rows 1 and 2.
-set targets(pin_edges) {
-  {drn_*      south  spine   {M5 M7}}
-  {clk        south  spine   {M5 M7}}
-  {wr_*       north  spine   {M5 M7}}
-  {ring_*     west   middle  {M4 M6}}
-  {rst_n      west   middle  {M4 M6}}
-  {scan_*     east   middle  {M4 M6}}
-  {test_mode  east   middle  {M4 M6}}
-}
+set south_layers $::env(SOUTH_PIN_LAYERS)
+set targets(pin_edges) [list \
+  [list drn_*      south  spine   $south_layers] \
+  [list clk        south  spine   $south_layers] \
+  {wr_*       north  spine   {M5 M7}} \
+  {ring_*     west   middle  {M4 M6}} \
+  {rst_n      west   middle  {M4 M6}} \
+  {scan_*     east   middle  {M4 M6}} \
+  {test_mode  east   middle  {M4 M6}}]
 
 # The top has no supply pins, it is fed from the bumps on M9
 set targets(supply_pin_layers)    {}

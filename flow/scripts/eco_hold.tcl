@@ -14,6 +14,16 @@ if { [info exists ::env(ECO_SPEF_TYPICAL)] } {
 }
 utl::info FLW 960 "Before the ECO: hold [worst_slack -min -corner fast] ps at FF, setup [worst_slack -max -corner slow] ps at SS."
 
+# A later round on a fresh extraction of the last one ends the loop once
+# hold meets the flow's margin at every corner, and writes the input back.
+if { [info exists ::env(ECO_SETTLED_PS)] && [worst_slack -min] >= $::env(ECO_SETTLED_PS) } {
+  utl::info FLW 965 "Hold [worst_slack -min] ps at every corner meets $::env(ECO_SETTLED_PS) ps, so this round changes nothing."
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  close [open $::env(RESULTS_DIR)/6_eco_settled w]
+  exit
+}
+
 # =============================================================================
 # Repair
 # =============================================================================
