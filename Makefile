@@ -42,16 +42,21 @@ handoff: tile top
 
 # Both levels are built to GDS with their ECO stages, then every level is
 # signed off, the project's own checks run and the hand-off folder is
-# collected with sign-off's parasitics. Each step prints its start and end,
+# collected with sign-off's parasitics. The tile is signed off beside the
+# top's build, on four of its own jobs. Each step prints its start and end,
 # and the target fails at the end if any of them failed.
 STEP = echo "signoff: $(1) $(2) $$(date -u +%FT%TZ)"
 
 signoff:
-	@$(call STEP,build,start); $(MAKE) --no-print-directory tile top || exit 1; $(call STEP,build,end); \
-	failed=0; \
+	@$(call STEP,build,start); $(MAKE) --no-print-directory tile || exit 1; \
+	failed=0; mkdir -p build/signoff; \
 	$(call STEP,rqu_tile,start); \
-	signoff run signoff/rqu_tile.toml --record -j 8 --out build/signoff/rqu_tile || failed=1; \
-	$(call STEP,rqu_tile,end); $(call STEP,rqu_top,start); \
+	( signoff run signoff/rqu_tile.toml --record -j 4 --out build/signoff/rqu_tile \
+	    > build/signoff/rqu_tile.log 2>&1; status=$$?; $(call STEP,rqu_tile,end); exit $$status ) & \
+	tile_job=$$!; \
+	$(MAKE) --no-print-directory top || { wait $$tile_job; exit 1; }; $(call STEP,build,end); \
+	wait $$tile_job || failed=1; cat build/signoff/rqu_tile.log; \
+	$(call STEP,rqu_top,start); \
 	signoff run signoff/rqu_top.toml --record -j 8 --out build/signoff/rqu_top || failed=1; \
 	$(call STEP,rqu_top,end); $(call STEP,own-checks,start); \
 	$(MAKE) --no-print-directory -k own-checks || failed=1; \
@@ -75,7 +80,7 @@ scan-check:
 slvt-check:
 	SLVT_DBS="$(TILE_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.odb" $(CHECK_OPENROAD) scripts/slvt_share.tcl
 
-# The tile's routing tracks under and beside its straps, for the grid note
+# The tile's routing tracks under and beside its straps, for the specification
 strap-tracks:
 	STRAP_TRACKS_ARGS="--odb $(TILE_ECO_RESULTS)/6_final.odb" \
 	  openroad -python -no_splash -exit scripts/strap_tracks.py

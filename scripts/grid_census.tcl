@@ -4,7 +4,7 @@
 
 # Prints one line for each kind of VDD and VSS shape in the database named by
 # GRID_ODB: "wire LAYER SHAPE NET COUNT" or "via VIA NET COUNT". The counts
-# of the power grid note are read with it.
+# of the specification's grid section are read with it.
 #
 #   GRID_ODB=build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.odb \
 #     openroad -exit -no_init -no_splash scripts/grid_census.tcl

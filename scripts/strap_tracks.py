@@ -22,7 +22,7 @@
 #   PASS/FAIL  clearance_LAYER  fails if a signal shape lies closer than the
 #                               spacing to a strap, or touches one
 #
-# The grid note's track table is read from its output.
+# The specification's track table is read from its output.
 
 import argparse
 import bisect
