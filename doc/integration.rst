@@ -137,16 +137,16 @@ checkerboard of the specification, section 8, on the block's own origin:
 bump (i, j) at (22.5 + 45i, 22.5 + 45j) um, VDD where i + j is even. On the
 R2 die of 281.880 x 292.140 um this gives 6 x 6 bumps, 18 of each net, and
 the block is fed at 288 points per net on its M9 straps under the bumps'
-16 um landings (power grid note, section 3.3). M8 and M9 carry only power,
+16 um landings (power grid note, section 2). M8 and M9 carry only power,
 so chip routing must not use them over the block.
 
 Each tile's supply pins are its M6 strap areas under the top's M7 straps,
-372 VDD and 341 VSS pin shapes (power grid note, section 2.3). The run R2
+372 VDD and 341 VSS pin shapes (specification, section 8.5). The run R2
 drops are 0.1319% (VDD) and 0.1469% (VSS) in the tile and 1.2063% and
 1.1823% at the top. The top figures see each tile only through its pins and
 its own run's power, so they are estimates inside the tile area. Their sums
 at 1.25 times the workload's power, 1.6727% and 1.6614%, lie under the
-3% limit (power grid note, section 5).
+3% limit (power grid note, section 3).
 
 7. Views and Corners
 ====================

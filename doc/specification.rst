@@ -352,6 +352,9 @@ recorded with the runs that produced them.
 8. Power Grid and IR Drop
 =========================
 
+8.1 Grid plan
+-------------
+
 The package places VDD and VSS bumps in a checkerboard at 45 um pitch over
 the whole block. Bump (i, j) lies at x = 22.5 + 45i um and y = 22.5 + 45j um
 from the die's lower-left corner. It is VDD where i + j is even and VSS
@@ -366,7 +369,16 @@ figure includes the drop along M6 between the landings. The M7 landings are
 placed symmetrically about the tile's vertical centre line, so the same pins
 serve R0 and MY placements. The top adds the same rails and lower straps in
 the spine and channels, M7 straps that land on the tiles' M6 pins, and M8
-and M9 meshes for power alone.
+and M9 meshes for power alone. The current of a tile therefore runs from the
+bumps down the M9 and M8 mesh to the M7 straps, along the tile's M6 straps,
+and down through M5 and the via stacks to the M2 and M1 rails.
+
+The layers, widths, pitches and positions of the straps, the bump contract,
+and the IR and power figures of the release run are given in the grid note
+(RQU Requantization Unit: Power Grid), and are not repeated here.
+
+8.2 IR limit and budget
+-----------------------
 
 The IR limit is 3% per rail at 1.25 times the peak workload's power, which is
 2.4% at the workload's own power. The drops of the two levels add, so the
@@ -374,6 +386,256 @@ limit is shared out as 0.4% inside the tile, fed at the M7 landings, and 2.0%
 at the top, fed from the bumps. The peak workload is the testbench's
 sustained drain of random full-scale accumulators to MXFP8 E4M3, with every
 lane toggling, over the window between its printed start and end times.
+
+The current of each level in run R2 and its share of the limit are given in
+the following table. The current is the level's power in the grid note over
+the 0.7 V of the TT corner, at which sign-off runs the IR analysis. The
+resistance budget is the share in volts over the current, and the measured
+resistance is the level's worst VDD drop in the grid note over the same
+current.
+
+=====  ========  =====  ==========  ==========  ==========  ============================
+Level  Current   Share  Share (mV)  Resistance  Measured    Current per feed
+                                    budget      resistance
+=====  ========  =====  ==========  ==========  ==========  ============================
+tile   19.76 mA  0.4%   2.80        0.142 ohm   0.047 ohm   53 uA per VDD pin shape
+top    193.1 mA  2.0%   14.0        0.073 ohm   0.044 ohm   10.7 mA per VDD bump,
+                                                            0.67 mA per feed point
+=====  ========  =====  ==========  ==========  ==========  ============================
+
+The tile's widths and pitches are checked against this current under uniform
+load over the core (4,483.6 um2, ``core_area_um2`` of the R2 tile in
+``runs/signoff.csv``), which gives 4.41 uA per um2. The drop of each part is
+given in the following table, with the via resistances (V2 and V3 17.2 ohm,
+V4 and V5 11.8 ohm a cut) and the sheet resistances (M1 1.268, M2 0.832, M5
+0.463 and M6 0.380 ohm a square) of the technology LEF.
+
+===============================================  ========================================  =========
+Part                                             Arithmetic                                Drop (mV)
+===============================================  ========================================  =========
+M6 between two VDD landings, 5.4 um apart        4.41 uA/um2 x 2.16 um band x 5.4^2 x      0.046
+                                                 (0.380 / 0.288) ohm/um / 8
+V5 array (2 cuts), one of 2,542                  19.76 mA / 2,542 x 11.8 / 2 ohm           0.046
+M2 to M5 stack (3, 2 and 2 cuts), one of 10,168  19.76 mA / 10,168 x 20.2 ohm              0.039
+M5 between two VDD M6 straps, 2.16 um apart      4.41 uA/um2 x 0.81 um band x 2.16^2 x     0.008
+                                                 (0.463 / 0.12) ohm/um / 8
+M1 and M2 rails between two M5 straps, 0.81 um   4.41 uA/um2 x 0.54 um band x 0.81^2 x     0.005
+                                                 27.9 ohm/um / 8
+Sum                                                                                        0.144
+===============================================  ========================================  =========
+
+Under uniform load the tile grid drops about 0.14 mV, a twentieth of its
+2.80 mV share. R2's sign-off drop on VDD is about six times higher, because
+its worst point sits at a clock buffer, whose current is far above the mean.
+The top has no such estimate. Its feed was sized by the sign-off runs and is
+held by the figures of the grid note, which also gives the margin of each
+level, its share less its measured drop.
+
+8.3 Grid scripts and census
+---------------------------
+
+The strap plan of both levels is ``flow/scripts/grid_plan.tcl``. It is built
+by ``flow/rqu_tile/grid.tcl`` and ``flow/rqu_tile/grid_pins.tcl`` in the tile
+and by ``flow/rqu_top/grid.tcl`` at the top, and
+``flow/rqu_top/bump_sources.tcl`` writes the feed points into
+``signoff/rqu_top_power.toml`` (section 8.8).
+
+Design values are taken from these scripts. Counts and positions are read
+with ``scripts/grid_census.tcl`` from the databases of release run R2
+(``runs/release_r2.rst``, one ``make signoff`` at commit c6dbcd8): the tile
+after its hold ECO and the top floorplan
+(``build/rqu_top/flow/results/asap7/rqu_top/base/2_floorplan.odb``). The
+script gives the same lines on the R1 databases, and the counts equal those
+of the earlier runs T2 and R0, because the grid scripts did not change.
+Lengths are in um, and positions are centre lines measured from the
+lower-left corner of the die of each level. pdngen measures a strap offset
+from the core edge, which lies 1.08 um inside the die at both levels, to the
+centre of the first strap. The tile's offsets in ``flow/scripts/grid_plan.tcl``
+are 0.300 um on M5 and 0.513 um on M6, and the rails start at the core edge.
+The first strap of every tile layer is VSS.
+
+8.4 Tile straps and vias
+------------------------
+
+The rails and straps of the R2 tile are counted in the following table. M3
+and M4 carry no straps.
+
+=====  ==========  ================  ================
+Layer  Use         Count (VDD, VSS)  Length (VDD, VSS)
+=====  ==========  ================  ================
+M1     rail        124, 125
+M2     rail        124, 125
+M5     strap       82, 83            66.47, 67.01
+M6     strap, pin  31, 31            65.73, 66.54
+=====  ==========  ================  ================
+
+The M5 and M6 straps of the two nets differ in length, because pdngen ends a
+strap at the last crossing of its own net.
+
+The tile grid uses pdngen's default via arrays, because
+``flow/rqu_tile/grid.tcl`` gives no cut pitch. They are listed in the
+following table, read from the R2 tile database. The cut pitch is the cut
+size plus the cut spacing along the row of cuts.
+
+=========  ===================  =================  ============  =========  ==============
+Layers     Via                  Cuts (rows, cols)  Cut size      Cut pitch  Count (VDD,
+                                                                            VSS)
+=========  ===================  =================  ============  =========  ==============
+M1 to M2   via1 array per rail  1, 1860            0.018         0.036      124, 125
+M2 to M3   VIA23_1_3_36_36      1, 3               0.018         0.036      10168, 10375
+M3 to M4   VIA34_1_2_58_52      1, 2               0.018x0.024   0.052      10168, 10375
+M4 to M5   VIA45_1_2_58_58      1, 2               0.024         0.058      10168, 10375
+M5 to M6   via5_6_120_288       1, 2               0.024x0.288   0.058      2542, 2573
+=========  ===================  =================  ============  =========  ==============
+
+Each stack from M2 to M5 also holds an M3 patch 0.034 um wide (10,168 VDD and
+10,375 VSS), which pdngen adds for the M3 enclosure.
+
+8.5 Tile supply pins
+--------------------
+
+A supply pin is the part of an M6 strap that lies under one of the top's M7
+straps, 0.544 um wide. The pins of the R2 tile are listed in the following
+table, in the tile's own frame.
+
+=====  ==========  ========================  =============  ==============================
+Net    Pin shapes  Landing centres (x)       Straps under   Source
+=====  ==========  ========================  =============  ==============================
+VDD    372         4.86 + 5.4k, k = 0 to 11  31 M6 straps   R2 tile database, FLW-0913
+VSS    341         7.56 + 5.4k, k = 0 to 10  31 M6 straps   R2 tile database, FLW-0913
+=====  ==========  ========================  =============  ==============================
+
+8.6 Routing tracks under the tile straps
+----------------------------------------
+
+The straps take M5 and M6 tracks that tile routing needs at 62% utilization.
+The share is counted on the R2 tile database by ``scripts/strap_tracks.py``
+(``make strap-tracks``). A track inside the core is under a strap if a wire
+of the layer's minimum width on it (0.024 um on M5, 0.032 um on M6) would
+overlap strap metal, and lost if that wire would lie closer to a strap edge
+than 0.072 um, the spacing that the technology LEF's SPACINGTABLE gives M5
+and M6 next to metal wider than 0.025 and 0.033 um. The script also measures
+every signal wire and via pad of M5 and M6 against the straps. On the R2
+tile none lies closer than 0.072 um (nearest 0.072 um on M5, 0.079 um on
+M6), so routing used no lost track. The strap pitch of 0.81 um is not a
+multiple of the 0.048 um M5 track pitch, so a strap costs five or six M5
+tracks depending on its position. The results are given in the following
+table.
+
+=====  ===========  ======================  ==================  =========================
+Layer  Core tracks  Under the strap metal   Lost to spacing     Routed on the layer (R2)
+=====  ===========  ======================  ==================  =========================
+M5     1395         484 (34.7%)             980 (70.3%)         2,429 um
+M6     1046         310 (29.6%)             450 (43.0%)         918 um
+=====  ===========  ======================  ==================  =========================
+
+The routed lengths are ``wire_length_M5_um`` and ``wire_length_M6_um`` of the
+R2 tile ``report.json``. The free tracks are 66.96 um long, so the M5 tracks
+left free (415) hold 27,790 um of wire, of which routing used 8.7%, and the
+free M6 tracks (596) hold 39,910 um, of which routing used 2.3%.
+
+8.7 Top straps and vias
+-----------------------
+
+The top's rails, straps and meshes of R2 are counted in the following table,
+read from the R2 top floorplan database.
+
+=====  ================  ================  ==============================
+Layer  Where             Count (VDD, VSS)  Set in
+=====  ================  ================  ==============================
+M1     spine, channels   537, 538          ``flow/rqu_top/grid.tcl``
+M2     spine, channels   537, 538          ``flow/rqu_top/grid.tcl``
+M5     spine, channels   52, 52            ``flow/rqu_top/outline.tcl``
+M6     spine, channels   134, 135          ``flow/rqu_top/grid.tcl``
+M7     whole die         51, 51            ``flow/rqu_top/grid.tcl``
+M8     whole die         39, 38            ``flow/rqu_top/grid.tcl``
+M9     whole die         37, 37            ``flow/rqu_top/grid.tcl``
+=====  ================  ================  ==============================
+
+The spine's M5 straps run at the M7 pitch instead of the tile's 0.81 um,
+because the spine carries the drain bus on M5 (``flow/rqu_top/outline.tcl``).
+The tile columns stand a whole number of M7 pitches apart, so the M7 VDD
+straps pass through the first VDD landing of both columns, and the top's
+grid script stops the flow if any landing of any tile misses its strap.
+M8 and M9 hold six strap pairs in every 45 um bump pitch, each pair centred
+on a bump row or column.
+
+The via arrays of the top are listed in the following table, read from the
+R2 top database, with their cuts as rows by columns. The rails, the M2 to M5
+stacks and the M5 to M6 arrays are the same as in the tile (section 8.4).
+
+========  ==============================  =======  =====  ==========  ==========  ================
+Layers    Via                             Cuts     Cut    Cut pitch   Count       Cut pitch set by
+                                                   size               (VDD, VSS)
+========  ==============================  =======  =====  ==========  ==========  ================
+M6 to M7  via6_7_544_288_3_2_340_80       3 x 2    0.032  0.34, 0.08  6404, 6313  ``v6_cut_pitch``
+M7 to M8  via7_8_544_2000_26_7_78_78      26 x 7   0.032  0.078       1989, 1938  pdngen default
+M8 to M9  via8_9_2000_2000_17_18_114_114  17 x 18  0.040  0.114       1443, 1406  ``-cut_pitch``
+========  ==============================  =======  =====  ==========  ==========  ================
+
+The M6 to M7 arrays include the landings on the tiles, 372 VDD and 341 VSS
+per tile. pdngen's default V6 and V8 pitches break the deck's cut spacing,
+which is why both are set. V6 takes ``v6_cut_pitch`` of
+``flow/scripts/grid_plan.tcl``, and V8 the ``-cut_pitch`` of
+``flow/rqu_top/grid.tcl``.
+
+8.8 Bump feed points
+--------------------
+
+``flow/rqu_top/bump_sources.tcl`` reads the M9 straps of each net from the
+database that holds the top grid. The bump columns and rows are those whose
+centres lie inside the die. For every bump it clips the landing square to
+the die, and on every M9 strap of the bump's net whose centre line lies
+inside the landing it places points along that centre line, spread evenly
+over the overlap and never more than 2 um apart. A bump that meets no strap
+of its net stops the script. The points are written as the ``[power]``
+sources of ``signoff/rqu_top_power.toml``, which ``signoff/rqu_top.toml``
+includes.
+
+In R2 the last bump row and column are centred at 247.5 um and their
+landings end at 255.5 um, which leaves 36.6 um of die to the north and
+26.4 um to the east.
+
+8.9 IR and power analysis
+-------------------------
+
+Sign-off computes the static drop of each level with ideal supplies at the
+tile's M6 pin shapes and at the top's feed points. The top sees each tile
+only through its LEF pins and the power of its own run, so the top's figures
+are estimates over the tile area. The drops of the two levels are added per
+rail by ``scripts/ir_sum.py``, run on the two sign-off reports. The sum at
+1.25 times the power is the sum at the workload's power multiplied by 1.25,
+because static drop is linear in the load current.
+
+In R2 the top's worst points of both rails lie in the stage-1 band of the
+drain port at the south end of the spine, at a drain port gate and at a hold
+cell of the drain inputs. They are close to the die's south edge, 7 to 10 um
+south of the first bump row's landings, whose edge is at 14.5 um.
+
+Sign-off runs the workload ``test=workload`` in mode ``func`` at the TT
+corner (0.7 V), which is its default, because neither configuration sets a
+``[power]`` corner. The window is bounded by the workload's printed
+``workload_start_ns`` and ``workload_end_ns``, as the ``[power]`` tables of
+``signoff/rqu_tile.limits.toml`` and ``signoff/rqu_top.limits.toml`` state.
+The figures of the grid note are read from the sign-off reports of each level
+(``build/signoff/rqu_tile/report.json`` and
+``build/signoff/rqu_top/report.json``), as the following table shows.
+
+==============================  ==============================================================
+Figure                          Item of ``report.json``
+==============================  ==============================================================
+Drop, worst point and position  Items ``drop/VDD`` and ``drop/VSS`` of the ``ir`` check
+Power                           ``power_mw``
+Tiles within the top's power    Power note of the top, eight times the tile's power
+Tiles' share, top logic alone   ``macro_power_mw`` of the top, and ``power_mw`` less it
+Corner and mode                 Power item ``total``
+Window                          Power note
+Annotated pins                  Power item ``annotated``
+==============================  ==============================================================
+
+Glitch power is not counted, because the activity comes from a run without
+cell delays. IR drop at the SS and FF corners was not run, and no figure is
+available for them.
 
 9. Test
 =======

@@ -131,7 +131,7 @@ from an empty folder, a third of a session.
 - ``make top-image-routed``: the picture of the README, with the same
   pixels as R1's.
 - ``scripts/strap_tracks.py`` (commit 7a3317f, later than R2's) on the
-  tile's ECO database, for the grid note: M5 1395 core tracks, 484 under
+  tile's ECO database, for the specification, section 8.6: M5 1395 core tracks, 484 under
   the straps, 980 within 0.072 um of them; M6 1046, 310 and 450; no signal
   wire or via pad closer than 0.072 um to a strap (nearest 0.072 um on M5,
   0.079 um on M6). ``make own-checks`` runs it from that commit on.

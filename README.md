@@ -127,7 +127,7 @@ inputs or of its own settings changes.
 - Own checks on the R2 databases: scan shift of all 40 chains, SLVT share,
   IR sum, final floorplan and channels, flat timing in func, shift and
   capture; the top floorplan and scan targets in CI.
-- The strap track count and signal clearance of the grid note, by
+- The strap track count and signal clearance of the specification, section 8.6, by
   `scripts/strap_tracks.py` on the R2 tile (no signal shape within 0.072 um
   of a strap), with its failing cases in `make scripts-test` and CI.
 
