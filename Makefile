@@ -12,6 +12,7 @@ all: tile top handoff
 
 include flow/rqu_tile/rules.mk
 include flow/rqu_top/rules.mk
+include scripts/handoff_sdc.mk
 
 # Verification
 bench:
@@ -26,13 +27,13 @@ bench:
 HANDOFF := build/handoff
 RUN     ?= build-$(shell git rev-parse --short HEAD)
 
-handoff: tile top
+handoff: tile top handoff-sdc
 	python3 scripts/handoff.py --run "$(RUN)" --out $(HANDOFF) \
 	  --tile-results $(TILE_ECO_RESULTS) --tile-views $(TILE_VIEWS) \
 	  --tile-spef $(wildcard build/signoff/rqu_tile/parasitics) $(TILE_ECO_RESULTS)/6_final.spef \
 	  --top-results $(TOP_ECO_RESULTS) \
 	  --top-spef $(wildcard build/signoff/rqu_top/parasitics) $(TOP_ECO_RESULTS)/6_final.spef \
-	  --constraints constraints \
+	  --sdc $(HANDOFF_SDC_DIR) \
 	  --grid flow/scripts/grid_plan.tcl flow/rqu_tile/grid.tcl flow/rqu_tile/grid_pins.tcl \
 	    flow/rqu_top/outline.tcl flow/rqu_top/grid.tcl flow/rqu_top/bump_sources.tcl $(TOP_SOURCES)
 

@@ -8,6 +8,7 @@ import datetime
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -65,6 +66,12 @@ def signature_error(path, kind, cell):
         return None if contains(path, f"module {cell}") else f"no module {cell}"
     if kind == "spef":
         return None if head(path, 5) == b"*SPEF" else "no *SPEF header"
+    if kind == "sdc":
+        text = Path(path).read_text(errors="replace")
+        if not re.search(rf"^current_design {cell}$", text, re.M):
+            return f"no current_design {cell}"
+        if re.search(r"^\s*(source|proc)\b", text, re.M):
+            return "sources a file or defines a proc, which integration cannot follow"
     return None
 
 
@@ -155,15 +162,18 @@ def collect_spef(collection, level, sources, results):
 # Constraints
 # -----------------------------------------------------------------------------
 
-# Every file of the level goes along, because each mode sources the common part
-def collect_sdc(collection, level, folder):
-    files = sorted(Path(folder).glob(f"{level}_*.sdc"))
-    modes = [path.stem[len(level) + 1:] for path in files]
+# The stand-alone SDC of each mode and corner (scripts/handoff_sdc.tcl). Its
+# reference pins are registers of one database, so it must be newer than that.
+def collect_sdc(collection, level, folder, results):
+    database = Path(results) / "6_final.odb"
     for mode in REQUIRED_MODES:
-        if mode not in modes:
-            item("FAIL", f"{level}_sdc", f"missing input {Path(folder) / f'{level}_{mode}.sdc'}")
-    for path, mode in zip(files, modes):
-        collection.add(f"{level}_sdc_{mode}", path, Path(level) / "constraints" / path.name)
+        for corner in SPEF_CORNERS:
+            name = f"{level}_sdc_{mode}_{corner}"
+            source = Path(folder) / f"{level}_{mode}_{corner}.sdc"
+            if source.is_file() and database.is_file() and source.stat().st_mtime < database.stat().st_mtime:
+                item("FAIL", name, f"{source} is older than {database}; write it again (make handoff-sdc)")
+                continue
+            collection.add(name, source, Path(level) / "constraints" / source.name, "sdc", level)
 
 
 # -----------------------------------------------------------------------------
@@ -211,7 +221,7 @@ def main():
     parser.add_argument("--top-results", required=True, help="top results after its last ECO round")
     parser.add_argument("--top-spef", nargs="+", required=True,
                         help="sign-off parasitics folder or 6_final.spef, first match wins")
-    parser.add_argument("--constraints", required=True, help="folder of the SDC files by mode")
+    parser.add_argument("--sdc", required=True, help="folder of the hand-off SDC files by mode and corner")
     parser.add_argument("--grid", nargs="+", required=True, help="grid scripts and the bump feed points")
     parser.add_argument("--stale-views", default="", help="reason to take tile views older than its database")
     args = parser.parse_args()
@@ -239,14 +249,14 @@ def main():
                    tile_results / "6_final.odb", args.stale_views)
     collection.add("tile_netlist", tile_results / "6_final.v", "rqu_tile/rqu_tile.v", "netlist", "rqu_tile")
     collect_spef(collection, "rqu_tile", args.tile_spef, tile_results)
-    collect_sdc(collection, "rqu_tile", args.constraints)
+    collect_sdc(collection, "rqu_tile", args.sdc, tile_results)
 
     # Top
     top_results = Path(args.top_results)
     collection.add("top_gds", top_results / "6_final.gds", "rqu_top/rqu_top.gds", "gds")
     collection.add("top_netlist", top_results / "6_final.v", "rqu_top/rqu_top.v", "netlist", "rqu_top")
     collect_spef(collection, "rqu_top", args.top_spef, top_results)
-    collect_sdc(collection, "rqu_top", args.constraints)
+    collect_sdc(collection, "rqu_top", args.sdc, top_results)
 
     # Grid scripts keep their paths, so that their own source lines resolve
     for path in map(Path, args.grid):

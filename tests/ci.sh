@@ -58,6 +58,9 @@ step tile_flow make tile-ci
 step strap_tracks env TILE_ODB=build/rqu_tile/flow/results/asap7/rqu_tile/base/3_3_place_gp.odb \
   TESTS_OUT=build/ci/strap_tracks bash tests/scripts/run.sh grid
 
+# Stand-alone hand-off SDC and the hand-off folder on their hand-written cases
+step handoff_sdc env TESTS_OUT=build/ci/handoff_sdc bash tests/scripts/run.sh handoff_sdc handoff
+
 # Top through global placement against early tile views, with its early checks
 step top_flow make top-ci
 

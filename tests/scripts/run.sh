@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-groups=${*:-scan slvt ir floorplan grid}
+groups=${*:-scan slvt ir floorplan grid handoff_sdc}
 out=${TESTS_OUT:-build/h2/tests}
 mkdir -p "$out"
 export TMPDIR=/tmp
@@ -325,7 +325,7 @@ fi
 if [[ " $groups " == *" handoff "* ]]; then
   cases=$out/handoff_cases
   rm -rf "$cases"
-  mkdir -p "$cases/tile" "$cases/views" "$cases/top" "$cases/signoff/parasitics"
+  mkdir -p "$cases/tile" "$cases/views" "$cases/top" "$cases/signoff/parasitics" "$cases/sdc"
 
   for level in tile top; do
     printf '\x00\x06\x00\x02\x02\x58' >"$cases/$level/6_final.gds"
@@ -342,11 +342,19 @@ if [[ " $groups " == *" handoff "* ]]; then
   done
   printf '{"inputs": {"build/old/6_final.odb": "%s"}}\n' "$(printf 'older database' | sha256sum | cut -d' ' -f1)" \
     >"$cases/signoff/report.json"
+  for level in tile top; do
+    for mode in func shift; do
+      for corner in SS FF TT; do
+        printf 'current_design rqu_%s\ncreate_clock -name clk -period 943 [get_ports {clk}]\n' "$level" \
+          >"$cases/sdc/rqu_${level}_${mode}_$corner.sdc"
+      done
+    done
+  done
 
   handoff_run=(python3 scripts/handoff.py --run case --out "$cases/handoff"
                --tile-results "$cases/tile" --tile-views "$cases/views"
                --tile-spef "$cases/tile/6_final.spef"
-               --top-results "$cases/top" --constraints constraints
+               --top-results "$cases/top" --sdc "$cases/sdc"
                --grid flow/scripts/grid_plan.tcl flow/rqu_tile/grid.tcl flow/rqu_top/grid.tcl)
 
   expect_pass handoff_case "${handoff_run[@]}" --top-spef "$cases/signoff/parasitics" "$cases/top/6_final.spef"
@@ -358,8 +366,85 @@ if [[ " $groups " == *" handoff "* ]]; then
   expect_fail handoff_case_stale_views tile_views "${handoff_run[@]}" --top-spef "$cases/top/6_final.spef"
   touch "$cases/views/rqu_tile_fast.lib"
 
+  cp "$cases/sdc/rqu_tile_func_SS.sdc" "$cases/rqu_tile_func_SS.sdc"
+  printf 'source /opt/signoff/sdc.tcl\n' >>"$cases/sdc/rqu_tile_func_SS.sdc"
+  expect_fail handoff_case_sourced_sdc rqu_tile_sdc_func_SS "${handoff_run[@]}" --top-spef "$cases/top/6_final.spef"
+  cp "$cases/rqu_tile_func_SS.sdc" "$cases/sdc/rqu_tile_func_SS.sdc"
+
   rm "$cases/views/rqu_tile.lef"
   expect_fail handoff_case_missing_lef tile_lef "${handoff_run[@]}" --top-spef "$cases/top/6_final.spef"
+fi
+
+# =============================================================================
+# Hand-off SDC
+# =============================================================================
+
+# The case is a netlist and SPEF written by hand, with every register behind
+# a clock gate as in the tile. Its SDC is written and compared as a level's,
+# then broken by one budget and by one reference pin, and held to a sign-off
+# report whose figure is far off. In shift, the kit's own clock gate arcs
+# leave every register unclocked, so no reference pin can be found. A clock
+# net without parasitics must stop the writer and the comparison.
+if [[ " $groups " == *" handoff_sdc "* ]]; then
+  sdc_case=$out/sdc_case
+  rm -rf "$sdc_case"
+  mkdir -p "$sdc_case/good" "$sdc_case/delay" "$sdc_case/no_reference" "$sdc_case/kit"
+  lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+  make --no-print-directory -f scripts/handoff_sdc.mk HANDOFF_SDC_DIR="$sdc_case" handoff-sdc-liberty \
+    >"$sdc_case/liberty.log" 2>&1
+  SDC_CASE_OUT=$sdc_case/sdc_case.odb "${openroad_run[@]}" tests/cases/sdc_case_db.tcl >"$sdc_case/db.log" 2>&1
+
+  case_libs() {
+    echo $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_LVT_$1_nldm_* "${2:-$sdc_case/liberty}"/asap7sc7p5t_SEQ_LVT_$1_nldm_*
+  }
+  write_case() {
+    HANDOFF_ODB=$sdc_case/sdc_case.odb HANDOFF_LIBS="$3" HANDOFF_SPEF=${5:-tests/cases/sdc_case.spef} \
+      HANDOFF_SDC=tests/cases/sdc_case_$1.sdc HANDOFF_OUT=$4/sdc_case_$1_$2.sdc \
+      "${openroad_run[@]}" scripts/handoff_sdc.tcl
+  }
+  write_cases() {
+    for mode in func shift; do
+      for corner in SS FF TT; do
+        write_case $mode $corner "$(case_libs $corner)" "$sdc_case/good" || return 1
+      done
+    done
+  }
+  case_spef=tests/cases/sdc_case.spef
+  compare_case() {
+    local corners=()
+    for corner in SS FF TT; do
+      corners+=(--libs $corner $(case_libs $corner) --spef $corner "$case_spef")
+    done
+    python3 scripts/handoff_sdc_compare.py --design sdc_case --netlist tests/cases/sdc_case.v --handoff "$1" \
+      --constraints tests/cases "${corners[@]}" --work "$1/work" "${@:2}"
+  }
+
+  if have sdc_case "$sdc_case/sdc_case.odb" $(case_libs SS) $(case_libs FF) $(case_libs TT); then
+    expect_pass sdc_case_write write_cases
+    expect_pass sdc_case compare_case "$sdc_case/good"
+
+    cp "$sdc_case"/good/*.sdc "$sdc_case/delay/"
+    sed -i -f tests/cases/sdc_case_delay.sed "$sdc_case/delay/sdc_case_func_SS.sdc"
+    expect_fail sdc_case_delay ports/func/SS compare_case "$sdc_case/delay"
+
+    cp "$sdc_case"/good/*.sdc "$sdc_case/no_reference/"
+    sed -i -f tests/cases/sdc_case_no_reference.sed "$sdc_case/no_reference/sdc_case_shift_FF.sdc"
+    expect_fail sdc_case_no_reference ports/shift/FF compare_case "$sdc_case/no_reference"
+
+    expect_fail sdc_case_signoff signoff_output_setup/func/SS \
+      compare_case "$sdc_case/good" --signoff-report tests/cases/sdc_case_report.json
+
+    expect_fail sdc_case_kit_clock_gates reference_pins \
+      write_case shift SS "$(case_libs SS "$lib_dir")" "$sdc_case/kit"
+
+    sed -f tests/cases/sdc_case_no_clock_net.sed tests/cases/sdc_case.spef >"$sdc_case/no_clock_net.spef"
+    expect_fail sdc_case_no_clock_net clock_parasitics \
+      write_case func SS "$(case_libs SS)" "$sdc_case/kit" "$sdc_case/no_clock_net.spef"
+    case_spef=$sdc_case/no_clock_net.spef
+    expect_fail sdc_case_compare_no_clock_net parasitics/func/SS compare_case "$sdc_case/good"
+    case_spef=tests/cases/sdc_case.spef
+  fi
 fi
 
 echo
