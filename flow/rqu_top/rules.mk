@@ -3,7 +3,8 @@
 # =============================================================================
 
 .PHONY: top top-synth top-floorplan top-gplace top-place top-cts top-grt top-route \
-        top-final top-eco top-sources top-flat top-image top-image-routed top-ci top-check top-clean
+        top-final top-eco top-sources top-flat top-image top-image-routed top-image-congestion top-ci \
+        top-check top-clean
 
 TOP_THREADS  ?= 8
 TOP_RTL      ?= rtl
@@ -290,6 +291,17 @@ top-image-routed: $(TOP_STAMPS)/eco.done
 	  IMAGE_FILE=$(TOP_WORK)/rqu_top_routed_full.png \
 	  openroad -gui -no_splash -threads $(TOP_THREADS) flow/rqu_top/picture_routed.tcl
 	convert $(TOP_WORK)/rqu_top_routed_full.png -resize 600x600 -colors 32 PNG8:$(TOP_WORK)/rqu_top_routed.png
+
+# Congestion map of global route, with the vertical wires that cross the
+# spine just above the stage-1 band. The layers are the config's.
+TOP_CONGESTION_ODB ?= $(TOP_RESULTS)/5_1_grt.odb
+top-image-congestion:
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_CONGESTION_ODB) \
+	  IMAGE_FILE=$(TOP_WORK)/rqu_top_congestion_full.png PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  openroad -gui -no_splash -threads $(TOP_THREADS) flow/rqu_top/picture_congestion.tcl \
+	  | tee $(TOP_WORK)/congestion.txt
+	convert $(TOP_WORK)/rqu_top_congestion_full.png -resize 600x600 -colors 32 PNG8:$(TOP_WORK)/rqu_top_congestion.png
 
 top-image: $(TOP_STAMPS)/place.done
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/3_place.odb \
