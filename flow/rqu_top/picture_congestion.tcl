@@ -15,7 +15,7 @@ set failed [catch {
   set dbu [$block getDefUnits]
   set cut 0
   foreach inst [$block getInsts] {
-    if { [string match u_drain_port/g_slice* [$inst getName]] } {
+    if { [string match u_drain_port/g_slice* [$inst getName]] && [[$inst getMaster] isSequential] } {
       set cut [expr { max($cut, [[$inst getBBox] yMax]) }]
     }
   }
