@@ -41,3 +41,7 @@ R1-tile,rqu_tile,911f1ae,signoff,13.0,0.0,4.1,0,0,19812,2737.2,61.53,release bui
 R1-top,rqu_top,ce7fc35,eco signoff,59.8,,1.0,0,0,15324,2318.8,50.16,hold-only ECO round with incremental route (19 hold and 3 ring cells); SIGNOFF PASS with --record and --release; all own checks pass
 R2-tile,rqu_tile,c6dbcd8,signoff,13.0,0.0,4.1,0,0,19812,2737.2,61.53,release run: one make signoff from an empty folder (2 h 29 min); SIGNOFF PASS with --record and --release; figures equal R1's; runs/release_r2.rst
 R2-top,rqu_top,c6dbcd8,eco signoff,59.8,,1.0,0,0,15324,2318.8,50.16,release run; hold -8.9 ps before and +6.0 ps after the ECO round on its own reading; SIGNOFF PASS with --record and --release; all own checks pass
+N1-A,rqu_top,b07d501,place,,,,0,,,64995,7.53,pins on every free track of M5 and M7; stage 1 farthest 30.168 um (1 over 30); tile placement views; runs/rqu_top_n1.rst
+N1-B,rqu_top,b07d501,place,,,,0,,,64995,7.52,pins on every second free track of M3 M5 M7; stage 1 farthest 26.697 um; taken; runs/rqu_top_n1.rst
+N2,rqu_top,b407c54,cts,,,,,,,64995,7.42,tree as built; 2277 hold buffers; 4096 cells on drain data inputs; runs/rqu_top_n1.rst
+N2-branch,rqu_top,b407c54,cts,,,,,,,64995,7.42,stage-1 gates moved up 2 delay buffers; 2594 hold buffers; 4352 cells on drain data inputs; not taken; runs/rqu_top_n1.rst
