@@ -321,8 +321,8 @@ Tile outline        Square, side S from 62% final utilization (all placed cells 
                     decap, over the core area)
 Tile pins           Every signal pin on the spine edge of the tile
 Channels            Between tile rows and between a tile and the die edge, at most 10 um
-Spine width         From the pitch of the 2,050 south-edge pins on the vertical pin layers
-                    and the vertical tracks of the drain bus
+Spine width         The wider of the span of the 2,051 south-edge pins and the width that
+                    keeps the stage-1 band inside its bound, on the 5.4 um column step
 Die                 2S plus the spine wide, 4S plus the channels tall
 Drain port          South edge, under the spine
 Write port          North edge, under the spine
@@ -722,7 +722,42 @@ this needs a core of 4,473 um2. The core side is rounded up to 248 rows of
 0.27 um, 66.96 um, and the 1.08 um margin on each side gives a tile side of
 69.12 um.
 
-10.5 IR split
+10.5 Spine width
+----------------
+
+The spine is sized at floorplan time by ``flow/rqu_top/outline.tcl``, which
+prints both figures below. The two tile columns stand a whole number of M7
+strap pitches apart, so the spine grows in steps of 5.4 um.
+
+The 2,051 south-edge pins (``drn_*`` and ``clk``) take every second track of
+M3, M5 and M7 that the straps leave free, 29.34 pins per um, which spans
+69.90 um. With the 2 um halo on each side this allows a 76.68 um spine.
+
+The stage-1 band holds the drain port's eight slices, 838.3 um2 with each
+flip-flop counted at its scan twin's size, at the region density of 0.5 over
+the spine's rows. Its farthest register is estimated at the band's top edge
+plus half a slice's width and the 1.2 um that legalization moved the band's
+top registers in earlier runs. The spine widens until that figure is inside
+the 30 um of section 10.2. The steps are listed in the following table.
+
+===========  ==========  ===========  =================  ==============
+Spine (um)   Rows (um)   Band (um)    Farthest (um)      Die (um2)
+===========  ==========  ===========  =================  ==============
+76.68        72.68       23.22        30.04, over        63,418
+82.08        78.08       21.60        28.76              64,995
+===========  ==========  ===========  =================  ==============
+
+The spine is therefore 82.08 um and the die 222.48 x 292.14 um, 64,995 um2,
+against 82,348 um2 in release 1.0, whose spine of 141.48 um was set by the
+pins alone at every second free track of M5 and M7. The placed figures of
+this outline (run N2 and release run R3) are 26.23 um after global placement
+and 27.38 um after legalization (``runs/rqu_top_n1.rst``).
+
+About 2,050 vertical wires cross the spine just above the band, which is
+52% of the M3, M5 and M7 tracks that the global router's derating leaves
+between the tiles' halos (R3).
+
+10.6 IR split
 -------------
 
 The limit of 3% at 1.25 times the workload's power is 2.4% at its own power.

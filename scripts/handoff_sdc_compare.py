@@ -191,7 +191,22 @@ def main():
                  f"{bare} drivers of loaded nets without parasitics, {partial} partly annotated"
                  + (f", first {first}" if bare else ""))
 
-            for name in FIGURES:
+            # In plain sta the sign-off helper counts a hard block's clock pin
+            # as a register, so at the top the project session can pick another
+            # reference pin than sign-off did. Its figures then measure that
+            # choice, and the hand-off file is held to sign-off's figures alone.
+            named = reference_pins(sessions[(mode, corner, "handoff")])
+            moved = {clock: pins for clock, pins in sorted(project["chosen"].items()) if named.get(clock) != pins}
+            for clock, pins in moved.items():
+                print(f"NOTE  {f'reference/{label}':<28} {clock}: hand-off {named.get(clock)}, "
+                      f"project session {pins}")
+            if moved:
+                item(signoff is not None, f"project/{label}",
+                     "the project session picks other reference pins, so the hand-off file is compared "
+                     "with sign-off's figures and reference pins only" + ("" if signoff is not None else
+                     ", and no sign-off report was given"))
+
+            for name in FIGURES if not moved else []:
                 first, second = handoff["figures"].get(name), project["figures"].get(name)
                 if first is None or second is None:
                     item(False, f"{name}/{label}", f"hand-off {slack_text(first)}, project {slack_text(second)}")
@@ -214,14 +229,10 @@ def main():
                 detail += f", worst {over[-1][1]} ({over[-1][0]:.3f} ps)"
             else:
                 detail += f", largest difference {max(value for value, _ in apart):.3f} ps" if apart else ""
-            item(bool(names) and not over, f"ports/{label}", detail)
-
-            # Where plain sta picks another register than the hand-off file names
-            named = reference_pins(sessions[(mode, corner, "handoff")])
-            for clock, pins in sorted(project["chosen"].items()):
-                if named.get(clock) != pins:
-                    print(f"NOTE  {f'reference/{label}':<28} {clock}: hand-off {named.get(clock)}, "
-                          f"project session {pins}")
+            if moved:
+                print(f"NOTE  {f'ports/{label}':<28} not compared with the project session: {detail}")
+            else:
+                item(bool(names) and not over, f"ports/{label}", detail)
 
             # Sign-off's own figures of the same session, where its report gives them
             if signoff is None:

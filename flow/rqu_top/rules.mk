@@ -53,7 +53,7 @@ TOP_INPUTS_place     := flow/scripts/place_repair.tcl flow/scripts/place_reports
 TOP_INPUTS_cts       := flow/rqu_top/post_cts.tcl flow/rqu_top/clock_leaves.tcl flow/scripts/cts_repair.tcl $(TOP_SDC) $(TOP_SDC_COMMON)
 TOP_INPUTS_grt       :=
 TOP_INPUTS_route     :=
-TOP_INPUTS_eco       := flow/scripts/eco_hold.tcl flow/rqu_top/eco_ring_clock.tcl
+TOP_INPUTS_eco       := flow/scripts/eco_hold.tcl flow/rqu_top/eco_ring_clock.tcl flow/rqu_top/eco_scan_inputs.tcl
 TOP_INPUTS_final     := flow/rqu_top/final_rc.tcl \
                         build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.gds
 TOP_INPUTS_sources   := flow/rqu_top/bump_sources.tcl
@@ -84,13 +84,18 @@ TOP_UPSTREAM_final     := route
 TOP_UPSTREAM_eco       := final
 TOP_UPSTREAM_flat      := eco
 
-# Settings of the ECO round, which its key holds as well. The routed top
-# meets the slew and capacitance limits before the round, so the round
-# repairs hold alone and routes only the nets that it touches. In the release
-# run's first build the round also repaired slew to 70% of the limit, on
-# estimates of its new wires, and rerouted every net: 10 pins then broke the
-# limit, up to 0.390 ns at SS, where none had before it (runs/release_r1.rst).
-TOP_ECO_ARGS := ECO_HOLD_MARGIN=6 ECO_KEEP_PLACED=1 ECO_RING_TARGET_PS=25
+# Settings of the ECO round, which its key holds as well. A round repairs
+# hold, and only those slew and capacitance misses that sign-off's
+# extraction shows, to 5% inside the limits, and routes only the nets that
+# it touches. In the release run's first build the round repaired slew on
+# every net to 70% of the limit, on estimates of its new wires, and rerouted
+# every net: 10 pins then broke the limit, up to 0.390 ns at SS, where none
+# had before it (runs/release_r1.rst). The scan input limit covers the
+# 23.9 ps by which the tile's view overstated hold at scan_in[20] in R3
+# (eco_scan_inputs.tcl), with 16 ps more for the paths that the flat check
+# does not report, since it gives each tile's worst path alone.
+TOP_ECO_ARGS := ECO_HOLD_MARGIN=6 ECO_KEEP_PLACED=1 ECO_RING_TARGET_PS=25 ECO_MISS_MARGIN=5 \
+                ECO_SCAN_INPUT_HOLD_PS=40
 
 # Rounds of the ECO loop, and the hold at every corner that ends it early,
 # the flow's own hold margin
@@ -194,14 +199,15 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key $(TOP_STAMPS)/final.done
 	  echo "rqu_top: ECO round $$round"; \
 	  signoff run signoff/rqu_top.toml --only parasitics -D top_result=$$folder \
 	    --out $$folder/parasitics_run; \
-	  if [ $$round = 1 ]; then edits=ECO_EDITS=$(CURDIR)/flow/rqu_top/eco_ring_clock.tcl; \
+	  if [ $$round = 1 ]; then \
+	    edits="ECO_EDITS=$(CURDIR)/flow/rqu_top/eco_ring_clock.tcl $(CURDIR)/flow/rqu_top/eco_scan_inputs.tcl"; \
 	  else edits=ECO_SETTLED_PS=$(TOP_ECO_SETTLED_PS); fi; \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_$$round \
 	    ECO_SPEF_SLOW=$(CURDIR)/$$folder/parasitics_run/parasitics/SS.spef \
 	    ECO_SPEF_FAST=$(CURDIR)/$$folder/parasitics_run/parasitics/FF.spef \
 	    ECO_SPEF_TYPICAL=$(CURDIR)/$$folder/parasitics_run/parasitics/TT.spef \
-	    $$edits $(TOP_ECO_ARGS); \
+	    "$$edits" $(TOP_ECO_ARGS); \
 	  if [ -f $(TOP_ECO_RESULTS)/6_eco_settled ]; then break; fi; \
 	  cp $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_in.odb; \
 	done

@@ -15,9 +15,14 @@ if { [info exists ::env(ECO_SPEF_TYPICAL)] } {
 utl::info FLW 960 "Before the ECO: hold [worst_slack -min -corner fast] ps at FF, setup [worst_slack -max -corner slow] ps at SS."
 
 # A later round on a fresh extraction of the last one ends the loop once
-# hold meets the flow's margin at every corner, and writes the input back.
-if { [info exists ::env(ECO_SETTLED_PS)] && [worst_slack -min] >= $::env(ECO_SETTLED_PS) } {
-  utl::info FLW 965 "Hold [worst_slack -min] ps at every corner meets $::env(ECO_SETTLED_PS) ps, so this round changes nothing."
+# hold meets the flow's margin at every corner and no pin breaks a slew or
+# capacitance limit, and writes the input back.
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+utl::info FLW 966 "Before the ECO: $slew_misses slew and $cap_misses capacitance misses."
+if { [info exists ::env(ECO_SETTLED_PS)] && [worst_slack -min] >= $::env(ECO_SETTLED_PS)
+     && $slew_misses == 0 && $cap_misses == 0 } {
+  utl::info FLW 965 "Hold [worst_slack -min] ps at every corner meets $::env(ECO_SETTLED_PS) ps with no slew or capacitance miss, so this round changes nothing."
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   close [open $::env(RESULTS_DIR)/6_eco_settled w]
@@ -39,13 +44,22 @@ global_route -start_incremental
 
 # Edits of the level's own, ahead of repair
 if { [info exists ::env(ECO_EDITS)] } {
-  source $::env(ECO_EDITS)
+  foreach edits $::env(ECO_EDITS) {
+    source $edits
+  }
 }
 
 # The margins cover the gap between the estimate of new wires and
 # sign-off's extraction.
 if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+}
+
+# Slew and capacitance misses on sign-off's extraction are repaired with a
+# small margin only, so that the pins within the limit keep their wires.
+if { [info exists ::env(ECO_MISS_MARGIN)] && $slew_misses + $cap_misses > 0 } {
+  repair_design -slew_margin $::env(ECO_MISS_MARGIN) -cap_margin $::env(ECO_MISS_MARGIN) -verbose
+  utl::info FLW 967 "After repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses."
 }
 if { [info exists ::env(ECO_REPAIR_SETUP)] && $::env(ECO_REPAIR_SETUP) } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
