@@ -34,7 +34,7 @@ STAGE_LOGS = {
     "grt": ["base/5_1_grt.log"],
     "route": ["base/5_2_route.log", "base/5_3_fillcell.log"],
     "final": ["base/6_1_fill.log", "base/6_1_merge.log", "base/6_report.log"],
-    "eco": ["eco/6_eco_hold.log", "eco/6_1_merge.log", "eco/6_report.log"],
+    "eco": ["eco/6_eco_hold*.log", "eco/6_1_merge.log", "eco/6_report.log"],
 }
 
 PEAK = re.compile(r"Peak memory: (\d+)KB")
@@ -45,10 +45,14 @@ ROUTER_PEAK = re.compile(r"peak = ([0-9.]+) \(MB\)")
 def peak_memory(logs: pathlib.Path, stage: str) -> str:
     """The largest peak memory of a stage's step logs, in GB."""
     peaks = []
+    # The top's ECO loop writes one log a round
+    paths = []
     for name in STAGE_LOGS.get(stage, []):
-        path = logs / name
-        if not path.exists():
-            sys.exit(f"stage_times: no log {path}")
+        found = sorted(logs.glob(name))
+        if not found:
+            sys.exit(f"stage_times: no log {logs / name}")
+        paths += found
+    for path in paths:
         text = path.read_text(errors="replace")
         found = PEAK.findall(text)
         routed = ROUTER_PEAK.findall(text)
@@ -56,7 +60,8 @@ def peak_memory(logs: pathlib.Path, stage: str) -> str:
             peaks.append(int(found[-1]))
         elif routed:
             peaks.append(max(float(value) for value in routed) * 1024)
-        else:
+        elif "FLW-0965" not in text:
+            # A round that found nothing to change ends before any peak line
             sys.exit(f"stage_times: no peak memory line in {path}")
     if not peaks:
         return "not logged"

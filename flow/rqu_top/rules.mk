@@ -85,16 +85,15 @@ TOP_UPSTREAM_eco       := final
 TOP_UPSTREAM_flat      := eco
 
 # Settings of the ECO round, which its key holds as well. A round repairs
-# hold, and only those slew and capacitance misses that sign-off's
-# extraction shows, to 5% inside the limits, and routes only the nets that
-# it touches. In the release run's first build the round repaired slew on
+# hold, resizes the drivers of the slew and capacitance misses that
+# sign-off's extraction shows, and routes only the nets that it touches. In the release run's first build the round repaired slew on
 # every net to 70% of the limit, on estimates of its new wires, and rerouted
 # every net: 10 pins then broke the limit, up to 0.390 ns at SS, where none
 # had before it (runs/release_r1.rst). The scan input limit covers the
 # 23.9 ps by which the tile's view overstated hold at scan_in[20] in R3
 # (eco_scan_inputs.tcl), with 16 ps more for the paths that the flat check
 # does not report, since it gives each tile's worst path alone.
-TOP_ECO_ARGS := ECO_HOLD_MARGIN=6 ECO_KEEP_PLACED=1 ECO_RING_TARGET_PS=25 ECO_MISS_MARGIN=5 \
+TOP_ECO_ARGS := ECO_HOLD_MARGIN=6 ECO_KEEP_PLACED=1 ECO_RING_TARGET_PS=25 ECO_UPSIZE_MISSES=1 \
                 ECO_SCAN_INPUT_HOLD_PS=40
 
 # Rounds of the ECO loop, and the hold at every corner that ends it early,

@@ -55,11 +55,54 @@ if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 }
 
-# Slew and capacitance misses on sign-off's extraction are repaired with a
-# small margin only, so that the pins within the limit keep their wires.
-if { [info exists ::env(ECO_MISS_MARGIN)] && $slew_misses + $cap_misses > 0 } {
-  repair_design -slew_margin $::env(ECO_MISS_MARGIN) -cap_margin $::env(ECO_MISS_MARGIN) -verbose
-  utl::info FLW 967 "After repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses."
+# Each slew or capacitance miss on sign-off's extraction gets a driver of
+# at least twice the drive, in place, so that its wire stays as routed.
+# repair_design found the miss of R3 but, timing the routed wire on its own
+# estimate, left it as it was.
+proc ::miss_drivers { check } {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { $pin eq "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_cells -of_objects $driver] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+if { [info exists ::env(ECO_UPSIZE_MISSES)] && $::env(ECO_UPSIZE_MISSES) && $slew_misses + $cap_misses > 0 } {
+  foreach cell [lsort -unique [concat [miss_drivers -max_slew] [miss_drivers -max_capacitance]]] {
+    set master [get_property $cell ref_name]
+    set name [get_full_name $cell]
+    if { ![regexp {^(INV|BUF)x([0-9]+)f?_ASAP7_75t_(L|SL)$} $master -> kind drive vt] } {
+      utl::warn FLW 968 "ECO: $name is a $master, which has no larger drive here."
+      continue
+    }
+    set choice {}
+    foreach lib_cell [get_lib_cells ${kind}x*_ASAP7_75t_$vt] {
+      set cell_name [get_name $lib_cell]
+      if { [regexp "^${kind}x(\[0-9\]+)f?_ASAP7_75t_$vt\$" $cell_name -> size] && $size >= 2 * $drive } {
+        lappend choice [list $size $cell_name]
+      }
+    }
+    if { $choice eq {} } {
+      utl::warn FLW 968 "ECO: $name is a $master, which has no larger drive here."
+      continue
+    }
+    set stronger [lindex [lsort -integer -index 0 $choice] 0 1]
+    replace_cell $cell $stronger
+    utl::info FLW 969 "ECO: $name from $master to $stronger for a slew or capacitance miss."
+  }
+  utl::info FLW 967 "After resizing: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses."
 }
 if { [info exists ::env(ECO_REPAIR_SETUP)] && $::env(ECO_REPAIR_SETUP) } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
