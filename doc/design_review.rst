@@ -84,3 +84,27 @@ S5     high      In capture (``test_mode`` 1, ``scan_en`` 0) the ring  The skew 
                  Skew between the two trees at the tile pins breaks    hold repair, and a flat capture hold check runs at the
                  their hold on the tester                              top
 =====  ========  ====================================================  =========================================================  ======================================  ========
+
+3. Narrower Spine
+=================
+
+The outline of release 1.1, a spine sized from the drain bus rather than
+from a sparse pin pattern, was reviewed the same way against the requirements
+and the figures of release 1.0. Its findings are listed in the following
+table.
+
+=====  ========  ====================================================  =========================================================  ======================================  ========
+No.    Severity  Failing case                                          Fix                                                        Covered by                              Status
+=====  ========  ====================================================  =========================================================  ======================================  ========
+D1     high      At a 71.28 um spine sized by the pins alone the       The spine is the wider of the pin span and the band,       ``make top-check`` on N1, N2 and R3:    closed
+                 stage-1 band needs about 25 um of rows, and its top   both computed and printed by the outline script at         26.23 um after global placement,
+                 registers lie 31.4 to 31.9 um from their pins after   floorplan time on the 5.4 um column step: 82.08 um         27.38 um after legalization, 0 over
+                 legalization                                                                                                     30 um (``runs/rqu_top_n1.rst``)
+D2     medium    With 15 bumps a net the VSS drop at the band rises    Reinforce laterally on M8 or M6 near the south edge if     Top IR of R3: VSS 1.610%, VDD 0.983%    closed
+                 to an estimated 1.8 to 1.9% of the top's 2.0%         the IR run needs it, never on the pin strip's M5 tracks    of 2.0%; IR sum 1.757% / 2.196%
+                                                                                                                                  (``runs/release_r3.rst``); no
+                                                                                                                                  reinforcement needed
+D3     medium    About 2,180 wires cross just above the band, about    Judge the global-route trial by its overflow and its       Global route of R3: no overflow, 2,049  closed
+                 two thirds of the tracks, not the 40% the plan        congestion map at that cut before detailed routing         guides across the cut, 52% of 3,953
+                 counted                                                                                                          usable tracks
+=====  ========  ====================================================  =========================================================  ======================================  ========

@@ -169,23 +169,75 @@ rqu_tile/rqu_tile_typical.lib  tile views, one corner a session  timing model   
 rqu_tile/rqu_tile.v            tile database after the hold ECO  netlist                                       all
 rqu_tile/rqu_tile_*.spef       sign-off parasitics of that       parasitics                                    SS, FF, TT
                                database, else its 6_final.spef
-rqu_tile/constraints/          constraints/rqu_tile_*.sdc        func and shift modes, their common part       func, shift
-                                                                 and the flow's file
+rqu_tile/constraints/          ``scripts/handoff_sdc.tcl`` on    one stand-alone SDC a mode and corner         func, shift at
+                               sign-off's copy of the database                                                 SS, FF, TT
 rqu_top/rqu_top.gds            top after its ECO round           layout with the tiles' GDS merged             all
 rqu_top/rqu_top.v              top after its ECO round           netlist, tiles as rqu_tile instances          all
 rqu_top/rqu_top_*.spef         sign-off parasitics of that       top parasitics only, each tile's SPEF         SS, FF, TT
                                database, else its 6_final.spef   is read per instance with -path
-rqu_top/constraints/           constraints/rqu_top_*.sdc         func, shift and capture modes, their          func, shift,
-                                                                 common part and the flow's file               capture
+rqu_top/constraints/           ``scripts/handoff_sdc.tcl`` on    one stand-alone SDC a mode and corner         func, shift at
+                               sign-off's copy of the database                                                 SS, FF, TT
 grid/                          grid scripts of both levels       strap plan, grids, tile pins, feed points     --
 manifest.json                  scripts/handoff.py                sha256, size, run, commit, notes              --
 =============================  ================================  ============================================  ============
 
-Every mode file sources the common file of its level from its own folder,
-and the common file sources ``/opt/signoff/sdc.tcl``, which gives the
-budgets from the mean clock arrival at the port registers. A reader of these
-SDC files needs that script, or the budgets must be set as plain input and
-output delays.
+7.1 Constraints
+---------------
+
+The constraints of each level are handed off as one stand-alone SDC for
+each mode and corner, from ``rqu_tile_func_SS.sdc`` to
+``rqu_top_shift_TT.sdc``. The project's mode files source
+``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` measures the clock tree
+and gives every port delay the register clock pin nearest the mean arrival
+as its reference pin. After sign-off, ``make handoff-sdc`` reads each mode
+file in openroad as sign-off reads it, with the tree built, on sign-off's
+copy of the final database with the parasitics and Liberty of one corner,
+and writes the constraints with OpenSTA's ``write_sdc``. The files source
+nothing, hold no procedure or Tcl expression, and keep every clock, case
+analysis, derate, uncertainty, exception, driving cell and load.
+
+Sign-off times each corner in a session of its own, and the register
+nearest the mean differs between the three corners for every clock of the
+tile. Timing FF and TT with the SS file would move the tile's port slacks by
+up to 0.77 ps in ``func`` and 2.4 ps in ``shift``, so each corner must be
+timed with its own file.
+
+A reader needs the level's netlist, the ASAP7 Liberty files of the corner,
+for ``rqu_top`` also the tile's view of that corner, and the level's SPEF of
+that corner, which OpenSTA reads with its default divider. In ``shift``,
+``scan_en`` is held at 1, and OpenSTA then passes no rising edge through the
+kit's clock gates, whose falling arc carries the condition
+``(ENA) + (!ENA * SE)``. The condition must be removed from that arc in a
+copy of each SEQ Liberty file, as sign-off's timer does, and
+``make handoff-sdc-liberty`` writes such copies.
+
+Each file is timed in plain ``sta`` with these views, and its worst setup
+and hold slacks must agree with sign-off's figures of the same mode and
+corner within 1 ps, with the same reference pins. The tile's files are also
+compared port by port with a session of the project's mode file. At the top
+that session picks another reference pin than sign-off, because in plain
+``sta`` the helper counts each tile's clock pin among the registers whose
+mean arrival it takes, so there the files are held to sign-off's figures and
+pins alone. On the databases of
+run R3 the tile's files agree with sign-off's figures within 0.05 ps, the
+rounding of its report, and with the project session in all 423 port
+slacks to 0.001 ps. The top's files equal sign-off's figures and reference
+pins at both modes and three corners. The worst port slacks of the tile's
+files are given in the following table in ps.
+
+============  ===========  ==========  ============  ===========
+Mode, corner  Input setup  Input hold  Output setup  Output hold
+============  ===========  ==========  ============  ===========
+func, SS      12.992       27.581      84.840        89.857
+func, FF      151.773      7.543       196.762       42.301
+func, TT      102.705      14.548      156.857       59.508
+shift, SS     7527.419     23.287      7893.953      39.988
+shift, FF     7718.533     4.182       7940.198      10.759
+shift, TT     7651.686     11.248      7923.094      21.281
+============  ===========  ==========  ============  ===========
+
+7.2 Timing of the Top
+---------------------
 
 No abstract or timing view of ``rqu_top`` is written, so chip-level timing
 of the block needs the top netlist and the tile netlist with their SPEF

@@ -192,8 +192,8 @@ def main():
                  + (f", first {first}" if bare else ""))
 
             # In plain sta the sign-off helper counts a hard block's clock pin
-            # as a register, so at the top the project session can pick another
-            # reference pin than sign-off did. Its figures then measure that
+            # among the registers whose mean it takes, so at the top the project
+            # session can pick another reference pin than sign-off did. Its figures then measure that
             # choice, and the hand-off file is held to sign-off's figures alone.
             named = reference_pins(sessions[(mode, corner, "handoff")])
             moved = {clock: pins for clock, pins in sorted(project["chosen"].items()) if named.get(clock) != pins}
