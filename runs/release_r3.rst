@@ -142,3 +142,58 @@ instead of ``[56]`` for ``clk`` at SS), and 9 items of the comparison failed on 
 choice while the hand-off files equal sign-off's figures and reference pins
 at every mode and corner. Where the project session picks other pins, the
 hand-off files are now held to sign-off's figures and pins alone.
+
+5. Rerun R3b
+============
+
+R3b is the top's ECO stage of commit e5bdf6e run again on a copy of R3's
+build folder, from R3's routed database, followed by sign-off and the own
+checks. Only the ECO stage's key had changed, so no other stage ran. It is
+not a release build.
+
+::
+
+   rqu_top: ECO round 1
+   [INFO FLW-0960] Before the ECO: hold -1.5979162501523303 ps at FF, setup 47.388648750153415 ps at SS.
+   [INFO FLW-0966] Before the ECO: 1 slew and 0 capacitance misses.
+   [INFO FLW-0978] eco_scan_inputs: 8 delay cells ahead of tile scan inputs under 40 ps.
+   [INFO FLW-0969] ECO: u_drain_port/_2938_ from INVx2_ASAP7_75t_L to INVx4_ASAP7_75t_L for a slew or capacitance miss.
+   [INFO FLW-0967] After resizing: 0 slew and 0 capacitance misses.
+   [WARNING FLW-0964] The incremental route stopped (DRT-1231); every signal net is routed again.
+   rqu_top: ECO round 2
+   [INFO FLW-0960] Before the ECO: hold 5.866140929803113 ps at FF, setup 45.09426183829515 ps at SS.
+   [INFO FLW-0966] Before the ECO: 0 slew and 0 capacitance misses.
+   [INFO FLW-0965] Hold 5.866140929803113 ps at every corner meets 5 ps with no slew or capacitance miss, so this round changes nothing.
+
+The delay cells went to the scan inputs of tiles 1 to 5 that lay between
+8.1 ps (tile 5, ``scan_in[2]``) and 38.5 ps of hold at FF. The results are
+compared with R3's in the following table.
+
+=========================================  ==================  ==================
+Item                                       R3                  R3b
+=========================================  ==================  ==================
+``signoff run signoff/rqu_top.toml``       FAIL, electrical    PASS, 29 passed
+``signoff run ... --release``              not run             PASS, 30 passed
+Top setup / hold                           +43.3 / +6.1 ps     +40.3 / +5.9 ps
+Top slew, worst (SS)                       0.3245 ns, 1 over   0.3192 ns at
+                                                               ``u_drain_port/_2722_/Y``
+Top clock slew (TT)                        38.8 ps             39.2 ps
+Top IR drop, VDD / VSS                     0.983% / 1.610%     0.982% / 1.606%
+IR sum, VDD 1.0x / 1.25x                   1.115% / 1.394%     1.114% / 1.392%
+IR sum, VSS 1.0x / 1.25x                   1.757% / 2.196%     1.753% / 2.191%
+Flat check, func / shift / capture         1 / 0 / 0 failed    0 / 0 / 0 failed
+Flat hold, stage 1 to tile (FF)            +46.6 ps            +46.4 ps
+Top cells, unit instances                  14,483, 172,979     14,491, 172,987
+Power, unit (TT)                           134.04 mW           134.06 mW
+=========================================  ==================  ==================
+
+The top's ``--release`` run took 05:08 to 05:29 UTC. ``make handoff-sdc``
+and ``scripts/handoff.py`` then collected 33 files from R3b with the
+stand-alone SDC files, whose comparisons gave 0 failed at both levels; the
+manifest names commit e5bdf6e with ``runs/signoff.csv`` changed by
+``--record``. Scan shift of all 40 chains, the SLVT share (0.43% of the unit), the
+floorplan of both levels and the strap track count pass on R3b as on R3.
+The tile was not signed off again: its database is R3's. Its ECO stage reads
+``flow/scripts/eco_hold.tcl`` too, so its key changed with these commits,
+and the next ``make signoff`` rebuilds it from its ECO stage on, with the
+same settings.

@@ -47,3 +47,4 @@ N2,rqu_top,b407c54,cts,,,,,,,64995,7.42,tree as built; 2277 hold buffers; 4096 c
 N2-branch,rqu_top,b407c54,cts,,,,,,,64995,7.42,stage-1 gates moved up 2 delay buffers; 2594 hold buffers; 4352 cells on drain data inputs; not taken; runs/rqu_top_n1.rst
 R3-tile,rqu_tile,b407c54,signoff,13.0,0.0,4.1,0,0,19812,2737.2,61.53,release run of release 1.1 (one make signoff from an empty folder); tile signed off beside the top's build; SIGNOFF PASS with --record and --release; figures equal R2's; runs/release_r3.rst
 R3-top,rqu_top,b407c54,eco signoff,43.3,,6.1,0,0,14483,2199.7,63.44,release run of release 1.1 on the 82.08 um spine (64995 um2); SIGNOFF FAIL on one slew pin (0.3245 ns); flat func fails scan_in[20] to tile 5 (-4.4 ps); runs/release_r3.rst
+R3b-top,rqu_top,e5bdf6e,eco signoff,40.3,,5.9,0,0,14491,2200.5,63.44,R3's routed top with the ECO loop of e5bdf6e (2 rounds; 8 scan input delay cells; one driver resized); SIGNOFF PASS with --record and --release; all own checks pass; not a release build; runs/release_r3.rst

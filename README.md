@@ -15,65 +15,99 @@ integration notes in `doc/integration.rst` and the review findings in
 
 ## Status
 
-Both levels are **signed off**: `signoff run` gives **SIGNOFF PASS** for
+Release 1.0 is **signed off**: `signoff run` gives **SIGNOFF PASS** for
 `rqu_tile` and for `rqu_top` in `func` and `shift`, with `--record` and
 with `--release`, and every one of the project's own checks passes, all on
-release run R2 (`runs/release_r2.rst`). `signoff/pending` is empty.
+release run R2 at commit c6dbcd8 (`runs/release_r2.rst`).
 
-Every figure below comes from R2 alone. R2 is one start of
-`make signoff RUN=R2` at commit c6dbcd8, at 8 threads, in a fresh clone
-whose `build/` started empty; it ended after 2 h 29 min with exit 0, and
-`signoff run --release` then passed on both levels from the same build.
-Its figures equal those of the earlier run R1 (`runs/release_r1.rst`),
-and its layouts differ from R1's only in their date fields. Commits after
-c6dbcd8 change records, documents and the strap track count
-(`scripts/strap_tracks.py`, run on the R2 tile afterwards).
+Release 1.1, the same RTL and tile in a top on a narrower spine (die at
+most 65,000 um2), is **not yet released**. Its release run R3, one
+`make signoff RUN=R3` at commit b407c54 from an empty build folder
+(01:15 to 03:48 UTC on 2026-12-24), gave SIGNOFF PASS for the tile with
+`--record` and `--release`, but SIGNOFF FAIL for the top on one slew pin,
+and the flat check failed one hold item (`runs/release_r3.rst`). The fixes
+are in the top's ECO loop (commits a38e128 and e5bdf6e), and
+run R3b applied them to R3's own routed database: the top then gives
+SIGNOFF PASS with `--record` (29 passed) and with `--release` (30
+passed), and every own check passes,
+including the flat check in all three modes. The hand-off collected from
+R3b holds 33 files, with the stand-alone SDC files of both levels, and both
+compare with sign-off's figures with 0 failed. A clean release run of release 1.1 from one commit has not
+been made yet. `signoff/pending` is empty.
 
 ## Targets and measured figures
 
-| Target | Limit | Measured (run R2) | Source |
-|---|---|---|---|
-| Row rate | 64 cycles a tile | 64 | bench `test=workload` |
-| Latency | at most 13 cycles | 10 | every bench run |
-| Bench runs | pass at both levels | pass, RTL and both netlists | `signoff` bench and gatesim |
-| Coverage | 90% lines and branches | tile 100/100%, top 100/99.0% | `signoff` coverage |
-| Mutants | 85% all, 70% control | tile 29 of 30 (release; 30 of 30 with the tile bench), 20 of 20; top 30 of 30, 20 of 20 | `signoff` mutants |
-| Tile setup / hold | 0 or better | +13.0 ps at SS / +4.1 ps at FF | tile sign-off |
-| Top setup / hold | 0 or better | +59.8 ps at SS / +1.0 ps at FF (shift) | top sign-off |
-| Top slew / capacitance | 0.32 ns / Liberty limit | 0.315 ns worst (SS) / 15.2 fF of 23.04 | top sign-off `electrical` |
-| Clock slew | at most 60 ps | 55.7 ps worst (TT) | top sign-off `clocks` |
-| Stage 1 from its pin | at most 30 um | 22.5 um farthest, 0 over, after global placement | `make top-check` on the R2 build |
-| Tile outline | at most 4,778 um2 | 4,777.6 um2, 61.53% utilization | tile sign-off |
-| Top outline | at most 82,350 um2 | 82,348 um2 (281.88 x 292.14 um) | top sign-off |
-| Instances | about 197,000 planned | 173,820 without taps and fill (tile 19,812, top 15,324) | `scripts/slvt_share.tcl` |
-| SLVT share | at most 32% | 0.44% of the unit | `scripts/slvt_share.tcl` |
-| IR drop, sum of levels | 2.4% at 1.0x, 3% at 1.25x | VDD 1.338% / 1.673%, VSS 1.329% / 1.661% | `scripts/ir_sum.py` on both sign-off reports |
-| Power over the workload | reported | tile 13.83 mW, unit 135.16 mW at TT | `signoff` power |
-| Scan chains | shift through every chain | all 36 top chains and the 4 tile chains pass | `scripts/scan_shift.py` |
-| Flat hold, stage 1 to tile | positive | +49.6 ps at FF (T3: -34.2 ps) | `flow/rqu_top/flat_timing.tcl` |
-| Flat hold, ring shadows in capture | positive | +23.8 ps at FF (tile 5) | `flow/rqu_top/flat_timing.tcl` |
-| Exponent loop, flat | positive | +73.3 ps setup at SS, +31.7 ps hold at FF | `flow/rqu_top/flat_timing.tcl` |
-| Tile clk to ring_clk skew in test | at most 60 ps | -21.5 to +25.4 ps | `flow/rqu_top/flat_timing.tcl`, capture |
-| Routing and DRC | no violation | 0 at both levels | `signoff` routing and drc |
-| `make signoff` time | inside one session | 2 h 29 min from an empty folder (stages 114.1 min) | `runs/release_r2.rst`, `scripts/stage_times.py` |
+The figures of release 1.0 come from run R2 alone. Those of release 1.1 come
+from the routed database of R3 with the fixed ECO loop (R3b), which is not
+a release build; the tile's figures are R3's and equal R2's.
+
+| Target | Limit | Release 1.0 (R2) | Release 1.1 candidate (R3, R3b) | Source |
+|---|---|---|---|---|
+| Row rate | 64 cycles a tile | 64 | 64 | bench `test=workload` |
+| Latency | at most 13 cycles | 10 | 10 | every bench run |
+| Coverage | 90% lines and branches | tile 100/100%, top 100/99.0% | tile 100/100%, top 100/99.0% (R3) | `signoff` coverage |
+| Mutants | 85% all, 70% control | tile 29 of 30 at release, top 30 of 30 | tile 29 of 30 at release, top 30 of 30 (R3) | `signoff` mutants |
+| Tile setup / hold | 0 or better | +13.0 ps SS / +4.1 ps FF | +13.0 ps / +4.1 ps (R3) | tile sign-off |
+| Top setup / hold | 0 or better | +59.8 ps SS / +1.0 ps FF | +40.3 ps SS / +5.9 ps FF (R3b) | top sign-off |
+| Top slew / capacitance | 0.32 ns / Liberty limit | 0.315 ns / 15.2 fF | 0.3192 ns / 10.8 fF of 23.04 (R3b; R3: 0.3245 ns, 1 pin over) | top sign-off `electrical` |
+| Clock slew | at most 60 ps | 55.7 ps (TT) | 39.2 ps (TT, R3b) | top sign-off `clocks` |
+| Stage 1 from its pin | at most 30 um | 22.5 um after global placement | 26.2 um after global placement, 27.4 um placed (R3) | `make top-check` |
+| Tile outline | at most 4,778 um2 | 4,777.6 um2, 61.53% | same tile (R3) | tile sign-off |
+| Top outline | at most 82,350 um2; own goal 65,000 um2 | 82,348 um2 (281.88 x 292.14 um) | 64,995 um2 (222.48 x 292.14 um) | top sign-off `goals` |
+| Instances | about 197,000 planned | 173,820 without taps and fill | 172,987 (top 14,491) (R3b) | `scripts/slvt_share.tcl` |
+| SLVT share | at most 32% | 0.44% of the unit | 0.43% (R3b) | `scripts/slvt_share.tcl` |
+| IR drop, sum of levels | 2.4% at 1.0x, 3% at 1.25x | VDD 1.338% / 1.673%, VSS 1.329% / 1.661% | VDD 1.114% / 1.392%, VSS 1.753% / 2.191% (R3b) | `scripts/ir_sum.py` |
+| Top IR drop (share 2.0%) | | VDD 1.206%, VSS 1.182% | VDD 0.982%, VSS 1.606% at the stage-1 band (R3b) | top sign-off `ir` |
+| Bumps | 45 um checkerboard | 6 x 6, 18 per net | 5 x 6, 15 per net | `flow/rqu_top/bump_sources.tcl` |
+| Power over the workload | reported | tile 13.83 mW, unit 135.16 mW | unit 134.06 mW (R3b) | `signoff` power |
+| Scan chains | shift through every chain | all 40 pass | all 40 pass (R3b) | `scripts/scan_shift.py` |
+| Flat timing | positive | func, shift, capture pass | func (27), shift (43), capture (51) pass (R3b); R3 failed 1 func item | `flow/rqu_top/flat_timing.tcl` |
+| Flat hold, stage 1 to tile | positive | +49.6 ps at FF | +46.4 ps at FF (R3b) | `flow/rqu_top/flat_timing.tcl` |
+| Routing and DRC | no violation | 0 at both levels | 0 at both levels (R3b) | `signoff` routing and drc |
+| `make signoff` time | inside one session | 2 h 29 min | 2 h 33 min (R3, exit 1) | `scripts/stage_times.py` |
 
 The SIG_W sizing and the first routed tile are recorded in
 `runs/rqu_tile_synthesis.rst` and `runs/rqu_tile_trial.rst`, runs T1 and T2
 of the top in `runs/rqu_top_routed.rst`, run T3 in `runs/rqu_top_t3.rst`,
-the causes of the T3 misses and their trial in `runs/rqu_top_t4.rst`, and
-the trial build R0 and run R1 in `runs/release_r1.rst`, and the release run
-R2 in `runs/release_r2.rst`.
+the causes of the T3 misses and their trial in `runs/rqu_top_t4.rst`, the
+trial build R0 and run R1 in `runs/release_r1.rst`, the release run R2 in
+`runs/release_r2.rst`, the outline trials N1 and N2 of the narrower spine in
+`runs/rqu_top_n1.rst` and the release run R3 with its fixes in
+`runs/release_r3.rst`.
 
 ## Release 1.0
 
 Release 1.0 is the layout of run R2, built by one `make signoff` at commit
 c6dbcd8, with `signoff run --release` passing on both levels from the same
-build. `make handoff` collected the tile's GDS, abstract, Liberty at SS,
-FF and TT (each written in a session of its own), netlist, SPEF and SDC,
-the top's GDS, netlist, SPEF and SDC, the grid scripts and a manifest of
-checksums naming run R2 and the clean commit c6dbcd8 (`scripts/handoff.py`)
-into `build/handoff`; the grid is described in `doc/power_grid.rst` and the
-integration in `doc/integration.rst`, both with R2 figures.
+build. It is rebuilt from a clean checkout of that commit, with `build/` an
+empty folder, by
+
+```
+git checkout c6dbcd8
+make signoff RUN=R2
+```
+
+`make handoff` of that commit collected the tile's GDS, abstract, Liberty
+at SS, FF and TT, netlist, SPEF and the project's SDC files, the top's GDS,
+netlist, SPEF and SDC files, the grid scripts and a manifest of checksums
+naming run R2 into `build/handoff`. Its SDC files source the sign-off
+tool's helper, which chip integration does not have; the hand-off of later
+commits writes stand-alone SDC files instead (below). The grid note
+`doc/power_grid.rst` gives release 1.0's figures.
+
+## Release 1.1
+
+Release 1.1 keeps the RTL and the tile of release 1.0 and narrows the top's
+spine from 141.48 to 82.08 um, so the die goes from 82,348 to 64,995 um2.
+The outline script sizes the spine as the wider of the south pin span (every
+second free track of M3, M5 and M7) and the stage-1 band, and prints both
+(specification, section 10.5). The bumps become 5 x 6, 15 per net. The
+project's own goal on the die, 65,000 um2, is in `signoff/rqu_top.toml`.
+The hand-off now holds one stand-alone SDC file for each level, mode and
+corner (`make handoff-sdc`, integration notes, section 7.1), and the top's
+ECO stage repeats its round on sign-off's extraction of the round before
+until hold is at the flow's 5 ps margin with no slew or capacitance miss.
+The testbench is locked for this release and is unchanged.
 
 ## Test command
 
@@ -86,7 +120,8 @@ sequencer's tile-count wrap test, the four-state reset simulation,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 tile through global placement with its stop checks, the floorplan target
 check and `signoff run --early`, the strap track count on its cases and on
-the placed tile, and the top through global placement
+the placed tile, the hand-off SDC comparison and the hand-off folder on
+their hand-written cases, and the top through global placement
 against early tile views with `signoff run --early`. The installed `signoff`
 command is required: it is the project's sign-off, and only SIGNOFF PASS is
 signed off. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD,
@@ -98,11 +133,13 @@ pictures.
 `make` builds the tile (through its hold ECO and its views, written one
 corner a session from the ECO database), the top (through its hold ECO
 round and the bump feed points) and the hand-off folder `build/handoff`.
-`make signoff` builds both levels, runs `signoff run --record` on each,
+`make signoff` builds both levels, runs `signoff run --record` on each
+(the tile's beside the top's build),
 the project's own checks (`make own-checks`: scan shift, SLVT share, IR
 sum, the final floorplan check, the tile's strap track count and the flat
-timing check, which reads the tile's sign-off report) and then collects the hand-off with sign-off's
-parasitics, printing each step's start and end. `scripts/stage_times.py`
+timing check, which reads the tile's sign-off report) and then collects the
+hand-off with sign-off's parasitics and the stand-alone SDC files of
+`make handoff-sdc`, printing each step's start and end. `scripts/stage_times.py`
 tabulates the stages' wall time and memory. `make scripts-test` runs the own
 checks on failing inputs from `tests/cases/`. `make top-check` holds the
 placed top to its floorplan and scan targets, and CI runs it on the top
@@ -112,40 +149,56 @@ inputs or of its own settings changes.
 ## Closed
 
 - Specification, interface, numerics, constraints, grid, integration and
-  review documents; the grid and integration notes give the R2 figures.
+  review documents. The grid note is one page of tables with release 1.0's
+  figures; its derivation, census and track count are in the
+  specification's grid section.
 - Bit-exact reference model, full-size RTL (SIG_W 20) and the self-checking
-  testbench, with coverage and mutants in CI. The tile's own testbench
-  (`tb/rqu_tile_tb.sv`) and a fixed-scale vector tile catch the two tile
-  mutants that survived.
-- Both levels SIGNOFF PASS in both modes with `--record` and `--release`
-  (run R2), the tile's views written from the database after its hold ECO.
-- Stage 1 of the drain port within 30 um of its pins; no slew, capacitance,
-  clock slew or port buffer miss at the top; a hold-only ECO round with an
-  incremental route.
-- One `make signoff` from an empty build folder at one commit (R2, 2 h 29 min),
-  and the hand-off collected from it.
-- Own checks on the R2 databases: scan shift of all 40 chains, SLVT share,
-  IR sum, final floorplan and channels, flat timing in func, shift and
-  capture; the top floorplan and scan targets in CI.
-- The strap track count and signal clearance of the specification, section 8.6, by
-  `scripts/strap_tracks.py` on the R2 tile (no signal shape within 0.072 um
-  of a strap), with its failing cases in `make scripts-test` and CI.
+  testbench, with coverage and mutants in CI; the testbench is unchanged for
+  release 1.1.
+- Release 1.0: both levels SIGNOFF PASS in both modes with `--record` and
+  `--release` from one `make signoff` at c6dbcd8 (R2), every own check
+  passing, and the hand-off collected from it.
+- Release 1.1 outline: the spine sized from the pin span and the stage-1
+  band at floorplan time (82.08 um), the die at 64,995 um2 under the
+  project's 65,000 um2 goal, stage 1 at most 27.4 um from its pins, no
+  global route overflow (review rows D1 and D3, runs N1, N2 and R3).
+- Release 1.1 grid: 5 x 6 bumps, and the VSS drop at the band 1.61% of the
+  top's 2.0% without reinforcement (review row D2, R3 and R3b).
+- The top's ECO loop: each round after the first starts from sign-off's
+  extraction of the one before, resizes the drivers of slew and capacitance
+  misses, and stops once hold is at 5 ps with no miss; R3b settled in its
+  second round at +5.9 ps, where R2's single round had left +1.0 ps.
+- Stand-alone hand-off SDC files for each level, mode and corner, equal to
+  sign-off's figures and reference pins on R3's databases, with failing
+  cases in CI.
+- Both levels SIGNOFF PASS with `--record` and `--release` on the
+  databases of R3 (tile) and R3b (top), every own check passing on them.
 
 ## Open
 
-- The top's worst hold is +1.0 ps at FF in shift, so little that any change
-  of the top needs a new ECO round; its ECO round read +6.0 ps on its own
-  estimate of the new wires.
+- Release 1.1 has no clean release run yet: R3 failed at the top, and the
+  pass of R3b is on R3's routed database with the fixed ECO stage run again
+  (commit e5bdf6e), not one `make signoff` from an empty folder.
+- The drain inputs still carry 4,096 port delay and hold cells. Their cause,
+  the 5% derates on about 0.49 ns of clock latency at both the capturing
+  register and the reference pin, with no common path removed, is set by the
+  specification's budgets; a shorter stage-1 clock branch added cells
+  (run N2) and was not taken.
+- The top's worst slew in R3b is 0.3192 ns against 0.32, and its hold
+  +5.9 ps; both rest on the ECO round's full reroute, which the
+  incremental route fell back to in R3 and R3b (DRT-1231).
+- The tile's timing view overstated hold at a tile scan input by 23.9 ps in
+  R3; the ECO stage now delays every tile scan input under 40 ps, but the
+  view itself is unchanged.
+- At the top the hand-off SDC is compared with sign-off's figures and
+  reference pins only, because a plain `sta` session of the project's files
+  picks another reference pin there.
 - The flat check in shift holds `scan_en` at 1 on the flip-flops' SE pins
   rather than at the port, because OpenSTA passes no edge through a clock
   gate whose SE is held at 1. In capture it leaves the SI pins out, which
   scan_en 0 makes don't-care.
-- The tile's extra testbench counts only for its coverage and mutants; a
-  release counts the design's own bench alone, where mutant 22 of the tile
+- A release counts the design's own bench alone, where mutant 22 of the tile
   is not visible at any top-level port (tile 29 of 30 at release).
-- `make own-checks` includes `make strap-tracks` only from commit 7a3317f
-  on, so R2's own `make signoff` did not run it; it was run by hand on the
-  R2 tile database with that commit's script.
 
 ## RTL freeze
 
