@@ -47,7 +47,7 @@ TILE_INPUTS_cts       := flow/scripts/cts_repair.tcl flow/scripts/clock_wires.tc
 TILE_INPUTS_grt       :=
 TILE_INPUTS_route     :=
 TILE_INPUTS_final     :=
-TILE_INPUTS_views     := flow/scripts/write_views.tcl
+TILE_INPUTS_views     := flow/scripts/write_views.tcl flow/scripts/parasitics_check.tcl
 TILE_INPUTS_eco       := flow/scripts/eco_hold.tcl
 
 # Sections of config.mk that each stage reads, besides its preamble

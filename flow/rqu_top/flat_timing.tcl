@@ -120,32 +120,10 @@ foreach corner {slow fast} {
   }
 }
 
-# CTS dummy loads drive a net without loads, which needs no parasitics
+# Every driver of a loaded net must have parasitics at both corners
+source [file join [file dirname [info script]] .. scripts parasitics_check.tcl]
 foreach corner {slow fast} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -name $corner -report_unannotated
-  set text [sta::redirect_string_end]
-  set missing 0
-  set first ""
-  foreach line [split $text "\n"] {
-    set name [string trim $line]
-    if { $name == "" || [string match Found* $name] } {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if { [llength $pin] == 1 } {
-      set net [sta::Pin_net $pin]
-      if { $net == "NULL" || [llength [get_pins -quiet -of_objects $net]] < 2 } {
-        continue
-      }
-    }
-    if { $first == "" } {
-      set first $name
-    }
-    incr missing
-  }
-  set partial 0
-  regexp {Found (\d+) partially} $text -> partial
+  lassign [unannotated_drivers -name $corner] missing partial first
   item parasitics_$corner [expr { $missing == 0 && $partial == 0 }] \
     "$missing unannotated and $partial partly annotated drivers on nets[expr { $first == "" ? "" : ", first $first" }]"
 }

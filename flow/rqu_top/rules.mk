@@ -57,7 +57,7 @@ TOP_INPUTS_eco       := flow/scripts/eco_hold.tcl flow/rqu_top/eco_ring_clock.tc
 TOP_INPUTS_final     := flow/rqu_top/final_rc.tcl \
                         build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.gds
 TOP_INPUTS_sources   := flow/rqu_top/bump_sources.tcl
-TOP_INPUTS_flat      := flow/rqu_top/flat_timing.tcl flow/scripts/flat_extract.tcl \
+TOP_INPUTS_flat      := flow/rqu_top/flat_timing.tcl flow/scripts/flat_extract.tcl flow/scripts/parasitics_check.tcl \
                         constraints/rqu_top_func.sdc constraints/rqu_top_shift.sdc \
                         constraints/rqu_top_capture.sdc constraints/rqu_top_common.sdc \
                         build/rqu_tile/stamps/eco.key
