@@ -6,7 +6,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 .PHONY: all tile top handoff signoff own-checks scan-check slvt-check ir-sum \
-        floorplan-check strap-tracks scripts-test bench ci clean
+        floorplan-check strap-tracks view-check scripts-test bench ci clean
 
 all: tile top handoff
 
@@ -69,7 +69,7 @@ signoff:
 CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads 1
 
 # The flat check reads the tile's own hold figure from its sign-off report
-own-checks: scan-check slvt-check ir-sum floorplan-check strap-tracks top-flat
+own-checks: scan-check slvt-check ir-sum floorplan-check strap-tracks view-check top-flat
 
 scan-check:
 	python3 scripts/scan_shift.py --top rqu_tile --netlist $(TILE_ECO_RESULTS)/6_final.v \
@@ -92,6 +92,32 @@ ir-sum:
 floorplan-check:
 	FLOORPLAN_ODB=$(TILE_ECO_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/floorplan_check.tcl
 	FLOORPLAN_ODB=$(TOP_ECO_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+
+# The tile's views against its own timing at every data input, one corner a
+# session: each arc must give the tile's constraint at nominal delays within
+# 0.5 ps. write_timing_model leaves the derates out, and the top derates the
+# views' delay arcs but not their constraints. That gap may reach the top's
+# scan input hold target less the flow's hold margin, the room that the top's
+# ECO leaves at the tile scan inputs; flat timing checks every tile input
+# with the derates as well.
+VIEW_CHECK     := build/checks/views
+VIEW_GAP_PS     = $(shell echo $$(( $(TOP_SCAN_INPUT_HOLD_PS) - $(TOP_ECO_SETTLED_PS) )))
+
+view-check:
+	@mkdir -p $(VIEW_CHECK); failed=0; \
+	for corner in slow:SS fast:FF typical:TT; do \
+	  name=$${corner%%:*}; label=$${corner##*:}; \
+	  if ! $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" run \
+	      RUN_SCRIPT=$(CURDIR)/scripts/view_check.tcl RUN_LOG_NAME_STEM=view_check_$$name \
+	      VIEW_CORNER=$$name VIEW_SDC=$(CURDIR)/$(TILE_SDC) TIMING_MODEL_VIEW=1 \
+	      VIEW_ODB=$(CURDIR)/$(TILE_ECO_RESULTS)/6_final.odb \
+	      VIEW_SPEF=$(CURDIR)/$(TILE_VIEWS)/rqu_tile_$$name.spef \
+	      VIEW_CHECK_OUT=$(CURDIR)/$(VIEW_CHECK)/$$name.tsv >$(VIEW_CHECK)/$$name.log 2>&1; then \
+	    echo "FAIL  $$label/run  no timing, see $(VIEW_CHECK)/$$name.log"; failed=1; continue; \
+	  fi; \
+	  python3 scripts/view_check.py --view $(TILE_VIEWS)/rqu_tile_$$name.lib \
+	    --timing $(VIEW_CHECK)/$$name.tsv --corner $$label --optimism-ps $(VIEW_GAP_PS) || failed=1; \
+	done; exit $$failed
 
 # The own checks on failing inputs
 scripts-test:

@@ -93,8 +93,9 @@ TOP_UPSTREAM_flat      := eco
 # 23.9 ps by which the tile's view overstated hold at scan_in[20] in R3
 # (eco_scan_inputs.tcl), with 16 ps more for the paths that the flat check
 # does not report, since it gives each tile's worst path alone.
+TOP_SCAN_INPUT_HOLD_PS := 40
 TOP_ECO_ARGS := ECO_HOLD_MARGIN=6 ECO_KEEP_PLACED=1 ECO_RING_TARGET_PS=25 ECO_UPSIZE_MISSES=1 \
-                ECO_SCAN_INPUT_HOLD_PS=40
+                ECO_SCAN_INPUT_HOLD_PS=$(TOP_SCAN_INPUT_HOLD_PS)
 
 # Rounds of the ECO loop, and the hold at every corner that ends it early,
 # the flow's own hold margin

@@ -318,6 +318,37 @@ if [[ " $groups " == *" flat "* ]]; then
 fi
 
 # =============================================================================
+# Timing views
+# =============================================================================
+
+# The tile's fast view against its own timing, then the same view with the
+# pin of scan_in[0] renamed (arcs without timing) and with its hold
+# constraints 1,000 ps higher (arcs that give another figure)
+if [[ " $groups " == *" views "* ]]; then
+  views=build/rqu_tile/views
+  tile_final=build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.odb
+  if have views_fast "$tile_final" "$views/rqu_tile_fast.lib" "$views/rqu_tile_fast.spef"; then
+    orfs=(make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/rqu_tile/config.mk"
+          WORK_HOME="$PWD/$out/orfs_views" NUM_CORES=2 run RUN_SCRIPT="$PWD/scripts/view_check.tcl")
+    if "${orfs[@]}" RUN_LOG_NAME_STEM=view_check_fast VIEW_CORNER=fast TIMING_MODEL_VIEW=1 \
+         VIEW_SDC="$PWD/constraints/rqu_tile_flow.sdc" VIEW_ODB="$PWD/$tile_final" \
+         VIEW_SPEF="$PWD/$views/rqu_tile_fast.spef" VIEW_CHECK_OUT="$PWD/$out/views_fast.tsv" \
+         >"$out/views_timing.log" 2>&1; then
+      view_run=(python3 scripts/view_check.py --timing "$out/views_fast.tsv" --corner FF --optimism-ps 35)
+      expect_pass views_fast "${view_run[@]}" --view "$views/rqu_tile_fast.lib"
+
+      sed -f tests/cases/view_rename_pin.sed "$views/rqu_tile_fast.lib" >"$out/view_rename_pin.lib"
+      expect_fail views_rename_pin FF/arcs "${view_run[@]}" --view "$out/view_rename_pin.lib"
+
+      sed -f tests/cases/view_raise_constraint.sed "$views/rqu_tile_fast.lib" >"$out/view_raise_constraint.lib"
+      expect_fail views_raise_constraint FF/hold_nominal "${view_run[@]}" --view "$out/view_raise_constraint.lib"
+    else
+      result fail views_fast "no timing, see $out/views_timing.log"
+    fi
+  fi
+fi
+
+# =============================================================================
 # Hand-off
 # =============================================================================
 
