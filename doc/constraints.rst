@@ -244,14 +244,40 @@ Outputs                10 fF                  About 55 um of wire (9.5 fF) and a
 6.1 Timing views of the tile
 ----------------------------
 
-``write_timing_model`` adds the clock port's driving cell into every arc of
-the view (about 25 ps on ASAP7), so the top would read hold too
-optimistically. The tile's shared file therefore leaves out every
-``set_driving_cell`` when the environment variable ``TIMING_MODEL_VIEW`` is
-1. The views are written from ``rqu_tile_func.sdc`` with
-``TIMING_MODEL_VIEW=1``, with ``clock_tree_built`` set to 1 before the file is
-read, and with one corner a session. The ``func`` view has clean arcs. A view
-from the flow file repeats each arc for ``scan_clk``.
+``flow/scripts/write_views.tcl`` writes the views from the tile's database
+after its hold ECO, one corner a session, with OpenSTA's
+``write_timing_model``. It reads the flow file ``rqu_tile_flow.sdc`` with
+``clock_tree_built`` unset, so the views have arcs for ``clk`` and
+``ring_clk`` and none for ``scan_clk``; it then propagates the clocks and sets
+their source latency to 0, so that each arc starts at the clock port.
+
+- Driving cells. ``write_timing_model`` adds the clock port's driving cell
+  into every arc of the view (about 25 ps on ASAP7), so the top would read
+  hold too optimistically. The tile's shared file therefore leaves out every
+  ``set_driving_cell`` when the environment variable ``TIMING_MODEL_VIEW`` is
+  1, as it is for the views.
+- Wires. ``extract_parasitics`` does not pass its result to the timer; the
+  script writes the extraction as SPEF and reads it back, and stops if a
+  driver of a loaded net has no parasitics. Up to release run R3 it did not,
+  and the views of release 1.0 and of R3 carry no wire delay or load: on R3's
+  tile the hold constraint of ``scan_in[0]`` at FF is 59.5 ps in that view
+  and 74.7 ps with the wires, and the clock-to-output delay of
+  ``scan_out[2]`` at FF and 11.5 fF is 144.1 ps against 222.9 ps.
+- Derates. ``write_timing_model`` times at nominal delays. The top's derates
+  apply to the view's delay arcs, so the clock-to-output arcs are derated
+  there as they would be in the tile, but not to its setup and hold
+  constraints. At the tile's inputs the view therefore leaves out 5% of the
+  tile's clock latency and input path. On R3's tile this is at most 10.5 ps
+  of hold at FF and 23.4 ps of setup at SS.
+
+``make view-check`` times every data input of the routed tile from an ideal
+launch at its clock port, with the derates and without them, and compares
+each setup and hold arc of the three views with it: every arc must give the
+nominal figure within 0.5 ps, and the derated figure may exceed the view by
+at most 35 ps, the top's scan input hold target (40 ps at FF) less the
+flow's 5 ps hold margin. The top's ECO stage delays each tile scan input
+whose hold at FF is under that target, and the flat timing check times
+every tile input with the derates at sign-off.
 
 7. Crossings and Asynchronous Inputs
 ====================================

@@ -248,3 +248,18 @@ views are written is given in the constraints document, section 6.1.
 Since run T3 the tile views are written from the tile database after its
 hold ECO, the database that its GDS and netlist come from, one corner a
 session. The hand-off of run R2 takes them with no reason in its manifest.
+
+The views of release 1.0 (R2) and of run R3 carry no wire delay or load,
+because the view script did not read its extraction back into the timer
+(constraints document, section 6.1). They must not be used; the views of
+later commits read it back and are compared arc by arc with the tile's own
+timing by ``make view-check``.
+
+The views are nominal: they leave out the derates, and a top derates their
+delay arcs but not their setup and hold constraints. Where a chip times the
+tile through its views, the tile's inputs therefore read up to 5% of the
+tile's clock latency and input path optimistic, the gap that
+``make view-check`` prints for each corner; keep that much margin at the
+tile inputs, or time the tile flat. ``rqu_top`` does both: its ECO stage
+delays every tile scan input whose hold at FF is under 40 ps, and the flat
+timing check times every tile input with the derates.

@@ -53,28 +53,10 @@ foreach pair $chosen {
 # Annotation
 # -----------------------------------------------------------------------------
 
-# The tree's dummy loads drive nets without loads, which need no parasitics
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set bare {}
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if { $name == "" || [string match Found* $name] } {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if { [llength $pin] == 1 } {
-    set net [sta::Pin_net $pin]
-    if { $net == "NULL" || [llength [get_pins -quiet -of_objects $net]] < 2 } {
-      continue
-    }
-  }
-  lappend bare $name
-}
-set partial 0
-regexp {Found (\d+) partially} $annotation -> partial
-puts $stream "parasitics [llength $bare] $partial [lindex $bare 0]"
+# Every driver of a loaded net must have parasitics
+source [file join [file dirname [info script]] .. flow scripts parasitics_check.tcl]
+lassign [unannotated_drivers] missing partial first
+puts $stream "parasitics $missing $partial $first"
 
 # -----------------------------------------------------------------------------
 # Worst paths
