@@ -8,6 +8,8 @@ cd "$(dirname "$0")/../.."
 groups=${*:-scan slvt ir floorplan grid handoff_sdc}
 out=${TESTS_OUT:-build/h2/tests}
 mkdir -p "$out"
+# Relative to the checkout, since the flow's runs are given "$PWD/$out"
+out=$(realpath --relative-to="$PWD" "$out")
 export TMPDIR=/tmp
 
 tile_results=build/rqu_tile/flow/results/asap7/rqu_tile/base
