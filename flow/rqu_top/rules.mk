@@ -53,7 +53,8 @@ TOP_INPUTS_place     := flow/scripts/place_repair.tcl flow/scripts/place_reports
 TOP_INPUTS_cts       := flow/rqu_top/post_cts.tcl flow/rqu_top/clock_leaves.tcl flow/scripts/cts_repair.tcl $(TOP_SDC) $(TOP_SDC_COMMON)
 TOP_INPUTS_grt       :=
 TOP_INPUTS_route     :=
-TOP_INPUTS_eco       := flow/scripts/eco_hold.tcl flow/rqu_top/eco_ring_clock.tcl flow/rqu_top/eco_scan_inputs.tcl
+TOP_INPUTS_eco       := flow/scripts/eco_hold.tcl flow/rqu_top/eco_ring_clock.tcl flow/rqu_top/eco_scan_inputs.tcl \
+                        flow/rqu_top/eco_port_clock.tcl
 TOP_INPUTS_final     := flow/rqu_top/final_rc.tcl \
                         build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.gds
 TOP_INPUTS_sources   := flow/rqu_top/bump_sources.tcl
@@ -93,9 +94,13 @@ TOP_UPSTREAM_flat      := eco
 # 23.9 ps by which the tile's view overstated hold at scan_in[20] in R3
 # (eco_scan_inputs.tcl), with 16 ps more for the paths that the flat check
 # does not report, since it gives each tile's worst path alone.
+# The clock gates of the drain port are moved up the tree while a gated
+# register lies more than 30 ps after the drain port's mean arrival at SS,
+# inside the port bound of 47.2 ps (eco_port_clock.tcl, release run R5).
 TOP_SCAN_INPUT_HOLD_PS := 40
 TOP_ECO_ARGS := ECO_HOLD_MARGIN=6 ECO_KEEP_PLACED=1 ECO_RING_TARGET_PS=25 ECO_UPSIZE_MISSES=1 \
-                ECO_SCAN_INPUT_HOLD_PS=$(TOP_SCAN_INPUT_HOLD_PS)
+                ECO_SCAN_INPUT_HOLD_PS=$(TOP_SCAN_INPUT_HOLD_PS) \
+                ECO_PORT_CLOCK_TARGET_PS=30 ECO_PORT_CLOCK_SETUP_PS=10
 
 # Rounds of the ECO loop, and the hold at every corner that ends it early,
 # the flow's own hold margin
@@ -200,7 +205,8 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key $(TOP_STAMPS)/final.done
 	  signoff run signoff/rqu_top.toml --only parasitics -D top_result=$$folder \
 	    --out $$folder/parasitics_run; \
 	  if [ $$round = 1 ]; then \
-	    edits="ECO_EDITS=$(CURDIR)/flow/rqu_top/eco_ring_clock.tcl $(CURDIR)/flow/rqu_top/eco_scan_inputs.tcl"; \
+	    edits="ECO_EDITS=$(CURDIR)/flow/rqu_top/eco_ring_clock.tcl $(CURDIR)/flow/rqu_top/eco_port_clock.tcl \
+	      $(CURDIR)/flow/rqu_top/eco_scan_inputs.tcl"; \
 	  else edits=ECO_SETTLED_PS=$(TOP_ECO_SETTLED_PS); fi; \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_$$round \
