@@ -11,8 +11,9 @@ RQU Requantization Unit: Power Grid
 =========
 
 The grid is fed only from the package bumps, through the top's M9 and M8 mesh and M7 straps, which
-land on the M6 straps of the tiles and the spine. Every figure here is from release run R2, one
-``make signoff`` at commit c6dbcd8 (``runs/release_r2.rst``). The grid is derived and counted in
+land on the M6 straps of the tiles and the spine. Every figure here is of release 1.1: the tile
+from release run R5 at commit 13c0822 and the top from its ECO rerun R5b at
+commit 04bf7c2 (``runs/release_r5.rst``). The grid is derived and counted in
 the specification, section 8. Lengths are in um.
 
 2. Straps and Bumps
@@ -40,7 +41,7 @@ Pitch, origin  45, bump (i, j) at (22.5 + 45i, 22.5 + 45j) from the die's lower-
 Checkerboard   VDD where i + j is even, VSS otherwise
 Landing        16 x 16 square centred on the bump
 Feed points    On the two M9 straps of the bump's net in its landing, at most 2 apart, 16 a bump
-Bumps per net  18 VDD and 18 VSS (6 x 6 on a 281.880 x 292.140 die), 288 feed points per net
+Bumps per net  15 VDD and 15 VSS (5 x 6 on a 222.480 x 292.140 die), 240 feed points per net
 =============  ====================================================================================
 
 3. IR Drop and Power
@@ -48,7 +49,10 @@ Bumps per net  18 VDD and 18 VSS (6 x 6 on a 281.880 x 292.140 die), 288 feed po
 
 The worst static drop of each rail at the workload's power (1.0x) is given in the following table
 in % of 0.7 V against its level's share of the limit, with the sum of the levels at 1.0x and 1.25x
-against the limit at each. Tile positions are in the tile's frame. The top sees a tile only through
+against the limit at each. Tile positions are in the tile's frame; the
+top's VDD point, the drain slice 0 clock buffer, is
+``clkbuf_1_0__f_u_drain_port/g_slice[0].slice_clk``; both top points lie in
+the stage-1 band. The top sees a tile only through
 its pins, so the top's drops are estimates over the tiles.
 
 =====  ====  ======  =====  ======  ============================  ==============  ========  ======
@@ -56,10 +60,10 @@ Level  Rail  1.0x    mV     1.25x   Worst point                   At (x, y)     
 =====  ====  ======  =====  ======  ============================  ==============  ========  ======
 tile   VDD   0.1319  0.923          ``clkbuf_1_1__f_stage7_clk``  34.452, 49.950  0.4       0.268
 tile   VSS   0.1469  1.030          ``clkbuf_1_1__f_stage4_clk``  34.074, 50.220  0.4       0.253
-top    VDD   1.2063  8.44           ``u_drain_port/_2632_``       174.285, 7.290  2.0       0.794
-top    VSS   1.1823  8.28           ``hold13324``                 105.489, 4.320  2.0       0.818
-sum    VDD   1.3382  9.363  1.6727  pass (``scripts/ir_sum.py``)                  2.4, 3.0
-sum    VSS   1.3292  9.310  1.6614  pass (``scripts/ir_sum.py``)                  2.4, 3.0
+top    VDD   0.9691  6.78           drain slice 0 clock buffer    77.652, 6.750   2.0       1.031
+top    VSS   1.6030  11.2           ``u_drain_port/_2561_``       101.439, 3.240  2.0       0.397
+sum    VDD   1.1010  7.703  1.3762  pass (``scripts/ir_sum.py``)                  2.4, 3.0
+sum    VSS   1.7499  12.23  2.1873  pass (``scripts/ir_sum.py``)                  2.4, 3.0
 =====  ====  ======  =====  ======  ============================  ==============  ========  ======
 
 The power of each level in ``func`` at TT, over the drain window of the workload ``test=workload``,
@@ -69,5 +73,5 @@ is given in the following table.
 Level  Power (mW)  Tiles, own (mW)  Window (ns)                             Annotated pins
 =====  ==========  ===============  ======================================  =======================
 tile   13.83                        411.62 to 1376.31 of the run's 1421.1   100% of 65,926
-top    135.16      110.65, 24.51    same as the tile                        100% of 45,716
+top    134.27      110.65, 23.62    same as the tile                        100% of 44,264
 =====  ==========  ===============  ======================================  =======================

@@ -48,3 +48,6 @@ N2-branch,rqu_top,b407c54,cts,,,,,,,64995,7.42,stage-1 gates moved up 2 delay bu
 R3-tile,rqu_tile,b407c54,signoff,13.0,0.0,4.1,0,0,19812,2737.2,61.53,release run of release 1.1 (one make signoff from an empty folder); tile signed off beside the top's build; SIGNOFF PASS with --record and --release; figures equal R2's; runs/release_r3.rst
 R3-top,rqu_top,b407c54,eco signoff,43.3,,6.1,0,0,14483,2199.7,63.44,release run of release 1.1 on the 82.08 um spine (64995 um2); SIGNOFF FAIL on one slew pin (0.3245 ns); flat func fails scan_in[20] to tile 5 (-4.4 ps); runs/release_r3.rst
 R3b-top,rqu_top,e5bdf6e,eco signoff,40.3,,5.9,0,0,14491,2200.5,63.44,R3's routed top with the ECO loop of e5bdf6e (2 rounds; 8 scan input delay cells; one driver resized); SIGNOFF PASS with --record and --release; all own checks pass; not a release build; runs/release_r3.rst
+R4,rqu_tile,60d3d83,grt,,,,,,,,,release run of release 1.1 stopped in the tile's global route when the views were found to carry no wires; no result; runs/release_r5.rst
+R5-tile,rqu_tile,13c0822,signoff,13.0,0.0,4.1,0,0,19812,2737.2,61.53,release run of release 1.1 with views that carry the wires; netlist and DEF equal R3's; SIGNOFF PASS with --record and --release; view-check passes at 0.00 ps; runs/release_r5.rst
+R5-top,rqu_top,13c0822,eco signoff,33.4,,5.2,0,0,14595,2213.6,,ECO settled in round 3 at +5.8 ps; SIGNOFF FAIL on clocks: row_valid 48.7 ps from the port registers' mean at SS (bound 47.2); every own check passes; runs/release_r5.rst

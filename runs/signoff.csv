@@ -20,16 +20,16 @@ rqu_top,bench_drain_cycles,64
 rqu_top,bench_latency_cycles,10
 rqu_top,bench_workload_end_ns,1376.31
 rqu_top,bench_workload_start_ns,411.62
-rqu_top,cell_area_um2,2200.52
+rqu_top,cell_area_um2,2213.45
 rqu_top,core_area_um2,63888.4
 rqu_top,die_area_um2,64995.3
 rqu_top,excepted_endpoints,56
 rqu_top,exceptions,10
-rqu_top,hold_slack_ns,0.005866
+rqu_top,hold_slack_ns,0.003759
 rqu_top,max_delays_ns,0.943
 rqu_top,period_ns,0.943
-rqu_top,power_mw,134.061
-rqu_top,setup_slack_ns,0.040338
+rqu_top,power_mw,134.272
+rqu_top,setup_slack_ns,0.028714
 rqu_top,synth_cells,7828
 rqu_top,timed_endpoints,17868
-rqu_top,wire_length_um,530001
+rqu_top,wire_length_um,529524
