@@ -107,6 +107,12 @@ Global route overflow                      0                                0
 Flat hold, stage 1 to tile (FF)            +46.4 ps                         +47.4 ps
 =========================================  ===============================  ===============================
 
+Global route left no overflow, with 2,068 vertical guides across the cut
+just above the stage-1 band, 52% of its 3,953 usable tracks (R3: 2,049).
+The congestion map of R5's global route (``make top-image-congestion``) is
+``runs/pictures/rqu_top_congestion_r5.png``, and the routed top of R5b
+(``make top-image-routed``) is ``runs/pictures/rqu_top_routed_r5b.png``.
+
 With the wires in the views the top's clock tree met other insertion delays
 at the tile clock pins, and the ECO needed three rounds: hold at FF was
 +0.4 ps before the first, +4.6 ps before the second (8 more cells) and
@@ -172,7 +178,7 @@ Item                                       R5                               R5b
 =========================================  ===============================  ===============================
 ``signoff run signoff/rqu_tile.toml``      PASS, 27 passed                  PASS, 27 passed
 ``signoff run signoff/rqu_top.toml``       FAIL, clocks                     PASS, 29 passed
-``signoff run ... --release`` (top)        not run                          {{REL_ROW}}
+``signoff run ... --release`` (top)        not run                          PASS, 30 passed (11:28 to 11:52)
 Port skew, clk at SS                       48.7 ps at ``row_valid``         35.2 ps at
                                                                             ``u_row_packer/g_slice[1].slice_data[1]``
 Top setup (SS) / hold (FF)                 +33.4 / +5.2 ps                  +28.7 / +3.8 ps (shift)

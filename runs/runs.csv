@@ -51,3 +51,4 @@ R3b-top,rqu_top,e5bdf6e,eco signoff,40.3,,5.9,0,0,14491,2200.5,63.44,R3's routed
 R4,rqu_tile,60d3d83,grt,,,,,,,,,release run of release 1.1 stopped in the tile's global route when the views were found to carry no wires; no result; runs/release_r5.rst
 R5-tile,rqu_tile,13c0822,signoff,13.0,0.0,4.1,0,0,19812,2737.2,61.53,release run of release 1.1 with views that carry the wires; netlist and DEF equal R3's; SIGNOFF PASS with --record and --release; view-check passes at 0.00 ps; runs/release_r5.rst
 R5-top,rqu_top,13c0822,eco signoff,33.4,,5.2,0,0,14595,2213.6,,ECO settled in round 3 at +5.8 ps; SIGNOFF FAIL on clocks: row_valid 48.7 ps from the port registers' mean at SS (bound 47.2); every own check passes; runs/release_r5.rst
+R5b-top,rqu_top,04bf7c2,eco signoff,28.7,,3.8,0,0,14594,2213.4,,R5 routed top with the ECO of 04bf7c2 (drain port control gate and slice 1 gate moved one buffer up; 2 rounds); port skew 35.2 ps; SIGNOFF PASS with --record and --release; all own checks pass; not a release build; runs/release_r5.rst
