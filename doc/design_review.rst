@@ -31,7 +31,7 @@ R2     high      A commit sent as a layer's last tile starts lands     The commi
                  one tile into the next layer                          row 0 is withheld until it returns, a late commit is
                                                                        applied at the next boundary with the error flag
 R3     high      Stage 5 held a 24-bit add, the exponent select and a  Final add moved to stage 4, all-pairs compare, stage 6     Synthesis and placed timing of the      closed
-                 compare tree (1.1 to 1.5 ns at SS), stage 6 the wire  registers only the four-tile maximum, subtraction and       exponent loop, flat across the
+                 compare tree (1.1 to 1.5 ns at SS), stage 6 the wire  registers only the four-tile maximum, subtraction and      exponent loop, flat across the
                  and three operations                                  clamp ahead of the return wire                             boundary
 R4     high      One feed point a bump at 45 um reads about 3.3% of    Each bump feeds every point of its net's M9 inside a       Top IR run and the IR sum script        closed
                  drop at the top, over its 2.0% share                  16 um landing, at most 2 um apart
@@ -96,15 +96,20 @@ table.
 =====  ========  ====================================================  =========================================================  ======================================  ========
 No.    Severity  Failing case                                          Fix                                                        Covered by                              Status
 =====  ========  ====================================================  =========================================================  ======================================  ========
-D1     high      At a 71.28 um spine sized by the pins alone the       The spine is the wider of the pin span and the band,       ``make top-check`` on N1, N2 and R3:    closed
-                 stage-1 band needs about 25 um of rows, and its top   both computed and printed by the outline script at         26.23 um after global placement,
-                 registers lie 31.4 to 31.9 um from their pins after   floorplan time on the 5.4 um column step: 82.08 um         27.38 um after legalization, 0 over
-                 legalization                                                                                                     30 um (``runs/rqu_top_n1.rst``)
-D2     medium    With 15 bumps a net the VSS drop at the band rises    Reinforce laterally on M8 or M6 near the south edge if     Top IR of R3: VSS 1.610%, VDD 0.983%    closed
-                 to an estimated 1.8 to 1.9% of the top's 2.0%         the IR run needs it, never on the pin strip's M5 tracks    of 2.0%; IR sum 1.757% / 2.196%
-                                                                                                                                  (``runs/release_r3.rst``); no
-                                                                                                                                  reinforcement needed
-D3     medium    About 2,180 wires cross just above the band, about    Judge the global-route trial by its overflow and its       Global route of R3: no overflow, 2,049  closed
-                 two thirds of the tracks, not the 40% the plan        congestion map at that cut before detailed routing         guides across the cut, 52% of 3,953
-                 counted                                                                                                          usable tracks
+D1     high      At a 71.28 um spine sized by the pins alone the       The spine is the wider of the pin span and the band,       ``make top-check`` on N1, N2, R3 and    closed
+                 stage-1 band needs about 25 um of rows, and its top   both computed and printed by the outline script at         R6: 26.23, 26.16 um after global
+                 registers lie 31.4 to 31.9 um from their pins after   floorplan time on the 5.4 um column step: 82.08 um         placement; 27.38, 26.84 um after
+                 legalization                                                                                                     legalization; 0 over 30 um
+                                                                                                                                  (``runs/rqu_top_n1.rst``,
+                                                                                                                                  ``runs/release_r6.rst``)
+D2     medium    With 15 bumps a net the VSS drop at the band rises    Reinforce laterally on M8 or M6 near the south edge if     Top IR of R3: VSS 1.610%, VDD 0.983%;   closed
+                 to an estimated 1.8 to 1.9% of the top's 2.0%         the IR run needs it, never on the pin strip's M5 tracks    of R6: VSS 1.603%, VDD 0.969%; IR
+                                                                                                                                  sum VSS 1.750% at 1.0x, 2.187% at
+                                                                                                                                  1.25x (``runs/release_r6.rst``);
+                                                                                                                                  no reinforcement needed
+D3     medium    About 2,180 wires cross just above the band, about    Judge the global-route trial by its overflow and its       Global route of R3 and R6: no           closed
+                 two thirds of the tracks, not the 40% the plan        congestion map at that cut before detailed routing         overflow; 2,049 and 2,068 guides
+                 counted                                                                                                          across the cut, 52% of 3,953 usable
+                                                                                                                                  tracks (R6 map:
+                                                                                                                                  ``rqu_top_congestion_r6.png``)
 =====  ========  ====================================================  =========================================================  ======================================  ========

@@ -11,9 +11,8 @@ RQU Requantization Unit: Power Grid
 =========
 
 The grid is fed only from the package bumps, through the top's M9 and M8 mesh and M7 straps, which
-land on the M6 straps of the tiles and the spine. Every figure here is of release 1.1: the tile
-from release run R5 at commit 13c0822 and the top from its ECO rerun R5b at
-commit 04bf7c2 (``runs/release_r5.rst``). The grid is derived and counted in
+land on the M6 straps of the tiles and the spine. Every figure here is of release 1.1, from its
+release run R6 at commit bf1cb71 (``runs/release_r6.rst``). The grid is derived and counted in
 the specification, section 8. Lengths are in um.
 
 2. Straps and Bumps

@@ -29,7 +29,7 @@ T3-top,rqu_top,81684f6,signoff routed,27.0,,-42.9,0,,,,,hold on 5 scan inputs in
 T3-top,rqu_top,81684f6,eco,22.9,,5.0,0,,,,,ring clock ECO; DRT-1231 three times on an untouched pin; every net rerouted
 T3-top,rqu_top,81684f6,eco2 signoff,-83.2,,,0,,,,,dropped: locked legalization displaced new buffers; slew 0.905 ns
 T3-top,rqu_top,81684f6,eco signoff,22.9,,5.0,0,0,15054,2260.7,,SIGNOFF OPEN: electrical only (57 slew pins at SS up to 0.477 ns; scan_clk port buffer); flat hold -34.2 ps stage 1 to tile 1 at FF
-T3-top,rqu_top,ca5a06a,eco round 2 trial,,,,,,,,,scan_clk buffer, tile 7 ring stages, 356 drain hold cells at tiles 0 and 1; stalled 30 min in incremental global route; stopped
+T3-top,rqu_top,ca5a06a,eco round 2 trial,,,,,,,,,scan_clk buffer; tile 7 ring stages; 356 drain hold cells at tiles 0 and 1; stalled 30 min in incremental global route; stopped
 T4-top,rqu_top,07c971a,cts,13.9,,3.9,,,,,,main build with T3 tile views; tile clock pin buffers; 2385 hold buffers after the tree; runs/rqu_top_t4.rst
 T4-top,rqu_top,07c971a,grt,,,,0,,,,,159 slew misses at the 65% target repaired with 77 buffers; 36 hold buffers; clk lag behind ring_clk -12.3 to +38.4 ps
 T4-top,rqu_top,07c971a,route,,,,,638,,,,stopped after the first optimization pass to free memory for the release run
@@ -52,3 +52,5 @@ R4,rqu_tile,60d3d83,grt,,,,,,,,,release run of release 1.1 stopped in the tile's
 R5-tile,rqu_tile,13c0822,signoff,13.0,0.0,4.1,0,0,19812,2737.2,61.53,release run of release 1.1 with views that carry the wires; netlist and DEF equal R3's; SIGNOFF PASS with --record and --release; view-check passes at 0.00 ps; runs/release_r5.rst
 R5-top,rqu_top,13c0822,eco signoff,33.4,,5.2,0,0,14595,2213.6,,ECO settled in round 3 at +5.8 ps; SIGNOFF FAIL on clocks: row_valid 48.7 ps from the port registers' mean at SS (bound 47.2); every own check passes; runs/release_r5.rst
 R5b-top,rqu_top,04bf7c2,eco signoff,28.7,,3.8,0,0,14594,2213.4,,R5 routed top with the ECO of 04bf7c2 (drain port control gate and slice 1 gate moved one buffer up; 2 rounds); port skew 35.2 ps; SIGNOFF PASS with --record and --release; all own checks pass; not a release build; runs/release_r5.rst
+R6-tile,rqu_tile,bf1cb71,signoff,13.0,0.0,4.1,0,0,19812,2737.2,61.53,release run of release 1.1 from an empty build folder; figures equal R5's; SIGNOFF PASS with --record (27) and --release (28); view-check passes at 0.00 ps; runs/release_r6.rst
+R6-top,rqu_top,bf1cb71,eco signoff,28.7,,3.8,0,0,14594,2213.4,,release run of release 1.1; ECO settled in round 2 at +5.9 ps as in R5b; port skew 35.2 ps; SIGNOFF PASS with --record (29) and --release (30); runs/release_r6.rst

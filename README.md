@@ -11,7 +11,7 @@ constraints in `doc/constraints.rst`, the grid in `doc/power_grid.rst`, the
 integration notes in `doc/integration.rst` and the review findings in
 `doc/design_review.rst`.
 
-![Routed top level of release 1.1, run R5b: the drain port and stage 1 at the south end (green), its distribution to the tiles (yellow), row pipe, block combiners and row packer, supply nets left out](runs/pictures/rqu_top_routed_r5b.png)
+![Routed top level of release 1.1, run R6: the drain port and stage 1 at the south end (green), its distribution to the tiles (yellow), row pipe, block combiners and row packer, supply nets left out](runs/pictures/rqu_top_routed_r6.png)
 
 ## Status
 
@@ -23,59 +23,59 @@ views carry no wire delay or load (below), so its hand-off must not be
 used for chip timing.
 
 Release 1.1, the same RTL and tile in a top on a narrower spine (die at
-most 65,000 um2), is **not yet released**. Its release run R5, one
-`make signoff RUN=R5` at commit 13c0822 from an empty build folder
-(06:32 to 09:48 UTC on 2026-12-24), gave SIGNOFF PASS for the tile with
-`--record` and `--release` and passed every own check, but SIGNOFF FAIL
-for the top on the clock skew of one port register (48.7 ps against
-47.2 ps at SS; `runs/release_r5.rst`). The fix is a step of the top's ECO
-stage (commit 04bf7c2), and run R5b applied it to R5's own routed
-database: the top then gives SIGNOFF PASS with `--record` (29 passed) and with `--release` (30 passed), and
-`make signoff` of R5b exited 0 with every own check passing and a hand-off
-of 33 files. A clean release run of release 1.1 from one commit
-has not been made yet. `signoff/pending` is empty.
+most 65,000 um2, 64,995 um2 reached), is **signed off** on release run R6:
+one `make signoff RUN=R6` at commit bf1cb71 from an empty build folder
+(13:05 to 18:52:29 UTC on 2026-12-24) exited 0 with SIGNOFF PASS for
+`rqu_tile` (27 passed) and `rqu_top` (29 passed) with `--record`, every own
+check passing and a hand-off of 33 files with its stand-alone SDC files;
+`signoff run --release` then passed on both levels from the same build
+(tile 28 passed, top 30 passed; `runs/release_r6.rst`). Every figure of the
+release 1.1 column below is R6's, read from that build. Commits after
+bf1cb71 change the records, the documents and the census script
+`scripts/drain_input_cells.tcl` only. `signoff/pending` is empty.
 
 The tile's timing views of release 1.0 and of runs up to R3 were written
 without the extraction: `extract_parasitics` does not pass its result to
 the timer, and the view script did not read it back. Since commit 13c0822
 the views read it back, and `make view-check` holds each of their 1,236
 arcs a corner to the tile's own nominal timing within 0.5 ps (0.00 ps on
-R5). The views leave out the derates, which the top applies to their
+R5 and R6). The views leave out the derates, which the top applies to their
 delay arcs but not to their constraints: at most 10.5 ps of hold at FF and
-23.4 ps of setup at SS on R5's tile (constraints document, section 6.1).
+23.4 ps of setup at SS on R5's and R6's tile (constraints document, section 6.1).
 
 ## Targets and measured figures
 
-The figures of release 1.0 come from run R2 alone. Those of release 1.1 are
-the tile's of R5 and the top's of R5b, R5's routed top with the fixed ECO
-stage, which is not a release build.
+The figures of release 1.0 come from its release run R2 (commit c6dbcd8),
+those of release 1.1 from its release run R6 (commit bf1cb71), each from
+its own build alone.
 
-| Target | Limit | Release 1.0 (R2) | Release 1.1 candidate (R5, R5b) | Source |
+| Target | Limit | Release 1.0 (R2) | Release 1.1 (R6) | Source |
 |---|---|---|---|---|
 | Row rate | 64 cycles a tile | 64 | 64 | bench `test=workload` |
 | Latency | at most 13 cycles | 10 | 10 | every bench run |
-| Coverage | 90% lines and branches | tile 100/100%, top 100/99.0% | tile 100/100%, top 100/99.0% (R5) | `signoff` coverage |
-| Mutants | 85% all, 70% control | tile 29 of 30 at release, top 30 of 30 | tile 29 of 30 at release, top 30 of 30 (R5) | `signoff` mutants |
-| Tile setup / hold | 0 or better | +13.0 ps SS / +4.1 ps FF | +13.0 ps / +4.1 ps (R5) | tile sign-off |
-| Tile views | each arc at the tile's nominal timing within 0.5 ps | no wires | 0.00 ps at SS, FF, TT; derates left out: 10.5 ps hold (FF), 23.4 ps setup (SS) (R5) | `make view-check` |
-| Top setup / hold | 0 or better | +59.8 ps SS / +1.0 ps FF | +28.7 ps SS / +3.8 ps FF (R5b; R5: +33.4 / +5.2 ps) | top sign-off |
-| Top slew / capacitance | 0.32 ns / Liberty limit | 0.315 ns / 15.2 fF | 0.3152 ns / 15.7 fF of 23.04 (R5b) | top sign-off `electrical` |
-| Port register skew, clk at SS | at most 47.2 ps | 29.3 ps | 35.2 ps (R5b; R5: 48.7 ps, 1 register over) | top sign-off `clocks` |
-| Clock slew | at most 60 ps | 55.7 ps (TT) | 33.3 ps (TT, R5b) | top sign-off `clocks` |
-| Stage 1 from its pin | at most 30 um | 22.5 um after global placement | 26.2 um after global placement, 27.4 um placed (R3; same floorplan) | `make top-check` |
-| Tile outline | at most 4,778 um2 | 4,777.6 um2, 61.53% | same tile (R5) | tile sign-off |
+| Coverage | 90% lines and branches | tile 100/100%, top 100/99.0% | tile 100/100%, top 100/99.0% | `signoff` coverage |
+| Mutants | 85% all, 70% control | tile 29 of 30 at release, top 30 of 30 | tile 29 of 30 at release, top 30 of 30 | `signoff` mutants |
+| Tile setup / hold | 0 or better | +13.0 ps SS / +4.1 ps FF | +13.0 ps SS / +4.1 ps FF | tile sign-off |
+| Tile views | each arc at the tile's nominal timing within 0.5 ps | no wires | 0.00 ps at SS, FF, TT on 1,236 arcs; derates left out: 10.5 ps hold (FF), 23.4 ps setup (SS) | `make view-check` |
+| Top setup / hold | 0 or better | +59.8 ps SS / +1.0 ps FF | +28.7 ps SS / +3.8 ps FF (`shift`) | top sign-off |
+| Top slew / capacitance | 0.32 ns / Liberty limit | 0.315 ns / 15.2 fF | 0.3152 ns / 15.7 fF of 23.04 | top sign-off `electrical` |
+| Port register skew, clk at SS | at most 47.2 ps | 29.3 ps | 35.2 ps | top sign-off `clocks` |
+| Clock slew | at most 60 ps | 55.7 ps (TT) | 33.3 ps (TT) | top sign-off `clocks` |
+| Stage 1 from its pin | at most 30 um | 22.5 um after global placement | 26.2 um after global placement, 26.8 um placed | `make top-check` |
+| Tile outline | at most 4,778 um2 | 4,777.6 um2, 61.53% | 4,777.6 um2, 61.53% | tile sign-off |
 | Top outline | at most 82,350 um2; own goal 65,000 um2 | 82,348 um2 (281.88 x 292.14 um) | 64,995 um2 (222.48 x 292.14 um) | top sign-off `goals` |
-| Instances | about 197,000 planned | 173,820 without taps and fill | 173,090 (top 14,594) (R5b) | `scripts/slvt_share.tcl` |
-| SLVT share | at most 32% | 0.44% of the unit | 0.43% (R5b) | `scripts/slvt_share.tcl` |
-| IR drop, sum of levels | 2.4% at 1.0x, 3% at 1.25x | VDD 1.338% / 1.673%, VSS 1.329% / 1.661% | VDD 1.101% / 1.376%, VSS 1.750% / 2.187% (R5b) | `scripts/ir_sum.py` |
-| Top IR drop (share 2.0%) | | VDD 1.206%, VSS 1.182% | VDD 0.969%, VSS 1.603% at the stage-1 band (R5b) | top sign-off `ir` |
+| Instances | about 197,000 planned | 173,820 without taps and fill | 173,090 (top 14,594, tile 19,812) | `scripts/slvt_share.tcl` |
+| SLVT share | at most 32% | 0.44% of the unit | 0.43% (tile 0.37%, top 1.08%) | `scripts/slvt_share.tcl` |
+| IR drop, sum of levels | 2.4% at 1.0x, 3% at 1.25x | VDD 1.338% / 1.673%, VSS 1.329% / 1.661% | VDD 1.101% / 1.376%, VSS 1.750% / 2.187% | `scripts/ir_sum.py` |
+| Top IR drop (share 2.0%) | | VDD 1.206%, VSS 1.182% | VDD 0.969%, VSS 1.603% at the stage-1 band | top sign-off `ir` |
 | Bumps | 45 um checkerboard | 6 x 6, 18 per net | 5 x 6, 15 per net | `flow/rqu_top/bump_sources.tcl` |
-| Power over the workload | reported | tile 13.83 mW, unit 135.16 mW | unit 134.27 mW (R5b) | `signoff` power |
-| Scan chains | shift through every chain | all 40 pass | all 40 pass (R5b) | `scripts/scan_shift.py` |
-| Flat timing | positive | func, shift, capture pass | func (27), shift (43), capture (51) pass (R5, R5b) | `flow/rqu_top/flat_timing.tcl` |
-| Flat hold, stage 1 to tile | positive | +49.6 ps at FF | +34.9 ps at FF (R5b) | `flow/rqu_top/flat_timing.tcl` |
-| Routing and DRC | no violation | 0 at both levels | 0 at both levels (R5, R5b) | `signoff` routing and drc |
-| `make signoff` time | inside one session | 2 h 29 min | 3 h 16 min (R5, exit 2) | `scripts/stage_times.py` |
+| Power over the workload | reported | tile 13.83 mW, unit 135.16 mW | tile 13.83 mW, unit 134.27 mW | `signoff` power |
+| Scan chains | shift through every chain | all 40 pass | all 40 pass | `scripts/scan_shift.py` |
+| Flat timing | positive | func, shift, capture pass | func (27), shift (43), capture (51) pass, 0 failed | `flow/rqu_top/flat_timing.tcl` |
+| Flat hold, stage 1 to tile | positive | +49.6 ps at FF | +34.9 ps at FF | `flow/rqu_top/flat_timing.tcl` |
+| Cells on the drain inputs | reported | about 4,400 | 4,118 after the ECO (4,101 port and hold cells after the tree) | `scripts/drain_input_cells.tcl` |
+| Routing and DRC | no violation | 0 at both levels | 0 at both levels | `signoff` routing and drc |
+| `make signoff` time | inside one session | 2 h 29 min | 5 h 47 min (R6; build 4 h 39 min) | `scripts/stage_times.py` |
 
 The SIG_W sizing and the first routed tile are recorded in
 `runs/rqu_tile_synthesis.rst` and `runs/rqu_tile_trial.rst`, runs T1 and T2
@@ -84,8 +84,9 @@ the causes of the T3 misses and their trial in `runs/rqu_top_t4.rst`, the
 trial build R0 and run R1 in `runs/release_r1.rst`, the release run R2 in
 `runs/release_r2.rst`, the outline trials N1 and N2 of the narrower spine in
 `runs/rqu_top_n1.rst`, the release run R3 with its fixes in
-`runs/release_r3.rst`, and the view fault, release run R5 and its rerun R5b
-in `runs/release_r5.rst`.
+`runs/release_r3.rst`, the view fault, release run R5 and its rerun R5b
+in `runs/release_r5.rst`, and the release run R6 of release 1.1 in
+`runs/release_r6.rst`.
 
 ## Release 1.0
 
@@ -125,6 +126,30 @@ own timing. The top's first ECO round moves any clock gate of the drain
 port whose registers lie more than 30 ps after the drain port's mean
 arrival at SS one buffer up the tree. The testbench is locked for this
 release and is unchanged.
+
+Release 1.1 is the layout of run R6, built by one `make signoff` at commit
+bf1cb71 at 8 threads a level, with `signoff run --release` passing on both
+levels from the same build. It is rebuilt from a clean checkout of that
+commit, with `build/` an empty folder, by
+
+```
+git checkout bf1cb71
+make signoff RUN=R6
+```
+
+which collects its hand-off into `build/handoff`, with the manifest naming
+run R6. Where R6's inputs were those of the runs before it, it gave their
+results: the tile's sign-off figures equal R5's (`runs/signoff.csv` was
+unchanged by its `--record`), and the top's ECO printed R5b's figures.
+
+The review rows of the narrower spine (design review, section 1) are
+covered by R6 as follows.
+
+| Row | Finding | Covered by (R6) | Status |
+|---|---|---|---|
+| D1 | On a spine sized by the pins alone, stage 1's top registers lie 31.4 to 31.9 um from their pins | `make top-check`: farthest register 26.16 um after global placement, 26.84 um placed, 0 over 30 um | closed |
+| D2 | With 15 bumps a net, the VSS drop at the band is estimated at 1.8 to 1.9% of the top's 2.0% | top sign-off `ir`: VSS 1.603% at the band, VDD 0.969%; IR sum VSS 1.750% / 2.187%; no reinforcement | closed |
+| D3 | About 2,180 wires cross just above the band | global route: no overflow, 2,068 guides across the cut, 52% of 3,953 usable tracks (`runs/pictures/rqu_top_congestion_r6.png`) | closed |
 
 ## Test command
 
@@ -175,55 +200,49 @@ inputs or of its own settings changes.
 - Release 1.0: both levels SIGNOFF PASS in both modes with `--record` and
   `--release` from one `make signoff` at c6dbcd8 (R2), every own check
   passing, and the hand-off collected from it.
+- Release 1.1: both levels SIGNOFF PASS in both modes with `--record` and
+  `--release` from one `make signoff` at bf1cb71 from an empty build folder
+  (R6), every own check passing, and the hand-off with its stand-alone SDC
+  files collected from it.
 - Release 1.1 outline: the spine sized from the pin span and the stage-1
   band at floorplan time (82.08 um), the die at 64,995 um2 under the
-  project's 65,000 um2 goal, stage 1 at most 27.4 um from its pins, no
-  global route overflow (review rows D1 and D3, runs N1, N2, R3 and R5).
-- Release 1.1 grid: 5 x 6 bumps, and the VSS drop at the band 1.60% of the
-  top's 2.0% without reinforcement (review row D2, R3 and R5).
-- Tile timing views with the wires, held to the tile's own timing by
-  `make view-check` at 0.00 ps on R5, with failing cases in
-  `tests/scripts/run.sh views`; the flat check of R5 finds every tile's
-  worst hold equal to the tile's own (+4.1 ps), where R3's found a scan
-  input 8.4 ps below it.
+  project's 65,000 um2 goal, stage 1 at most 26.8 um from its pins, no
+  global route overflow (review rows D1 and D3, runs N1, N2, R3, R5 and R6).
+- Release 1.1 grid: 5 x 6 bumps, and the VSS drop at the band 1.603% of the
+  top's 2.0% without reinforcement (review row D2, R3, R5 and R6).
+- Tile timing views with the wires, written one corner a session and
+  without driving cells, held to the tile's own timing by `make view-check`
+  (0.00 ps on R6), with failing cases in `tests/scripts/run.sh views`.
 - The top's ECO loop: each round after the first starts from sign-off's
   extraction of the one before, resizes the drivers of slew and capacitance
-  misses, and stops once hold is at 5 ps with no miss (R5 settled in its
-  third round at +5.8 ps).
+  misses, moves late drain port clock gates up the tree, and stops once
+  hold is at 5 ps with no miss (R6 settled in its second round).
 - Stand-alone hand-off SDC files for each level, mode and corner, equal to
-  sign-off's figures and reference pins on R5's databases, with failing
+  sign-off's figures and reference pins on R6's databases, with failing
   cases in CI.
-- The tile: SIGNOFF PASS with `--record` and `--release` on R5, a build
-  from an empty folder.
-- The top: SIGNOFF PASS with `--record` and `--release` on R5b, R5's routed
-  database with the ECO stage of commit 04bf7c2 run again, every own check
-  passing on it.
 
 ## Open
 
-- Release 1.1 has no clean release run yet: R5 failed at the top on one
-  port register's clock skew, and the pass of R5b is on R5's routed database with the fixed ECO
-  stage run again (commit 04bf7c2), not one `make signoff` from an
-  empty folder.
 - The tile's views are nominal. At the top their delay arcs are derated but
   their setup and hold constraints are not, so a tile input reads up to
   10.5 ps of hold (FF) and 23.4 ps of setup (SS) optimistic through them;
   the top's ECO delays tile scan inputs under 40 ps of hold, and the flat
   check times every tile input with the derates.
-- R5b's top hold at FF in `shift` is +3.8 ps at sign-off, under the
+- R6's top hold at FF in `shift` is +3.8 ps at sign-off, under the
   flow's 5 ps margin; the ECO loop settled at +5.9 ps on its own session,
-  whose settling test does not see sign-off's `shift` figure.
+  whose settling test times the flow's SDC, with `scan_en` and `test_mode`
+  free, and does not see sign-off's `shift` figure.
 - The drain port's clock gates are sinks of the top's tree, which balances
   their clock pins rather than their registers; the ECO step moves a late
   gate up by one buffer on timing read with the moved nets unextracted, so
   only the next extraction shows its effect.
-- The drain inputs carried 4,096 port delay and hold cells in N2 (not
-  counted again since). Their cause, the 5% derates on about 0.49 ns of clock latency at both the
+- The drain inputs carry 4,118 port delay, hold and repair cells in
+  R6 (4,096 in N2, about 4,400 in R2). Their cause, the 5% derates on about 0.49 ns of clock latency at both the
   capturing register and the reference pin, with no common path removed, is
   set by the specification's budgets; a shorter stage-1 clock branch added
   cells (run N2) and was not taken.
-- Every ECO round of R3, R3b and R5 fell back from the incremental route to
-  a full reroute (DRT-1231), which makes the loop take 74 min in R5.
+- Every ECO round of R3, R3b, R5 and R6 fell back from the incremental route to
+  a full reroute (DRT-1231), which makes the loop take 74 min in R5 and 101 min in R6.
 - At the top the hand-off SDC is compared with sign-off's figures and
   reference pins only, because a plain `sta` session of the project's files
   picks another reference pin there.
@@ -231,6 +250,10 @@ inputs or of its own settings changes.
   rather than at the port, because OpenSTA passes no edge through a clock
   gate whose SE is held at 1. In capture it leaves the SI pins out, which
   scan_en 0 makes don't-care.
+- `make signoff` took 5 h 47 min on R6's machine (R5: 3 h 16 min), most of
+  it in the two detailed routes (53 and 50 min) and the top's ECO (101 min,
+  a full reroute); with `--release` after it, a release run fills most of a
+  session.
 - A release counts the design's own bench alone, where mutant 22 of the tile
   is not visible at any top-level port (tile 29 of 30 at release).
 
