@@ -176,6 +176,13 @@ FP4 (E2M1)    bits 4c+3 to 4c                 511 to 256, driven 0
 row written (zero before the first row after a core reset is not guaranteed,
 since the datapath has no reset).
 
+From release 1.2 an element whose code is 0 is written as 0x00 in E4M3, E5M2
+and INT8 and as 0x0 in FP4, whatever its sign, so a consumer can find zero
+elements by comparing each element with 0. In releases 1.0 and 1.1 such an
+element with a negative sign is written as 0x80 in E4M3 and E5M2 and as 0x8
+in FP4 (specification, section 5.8). The same holds for ``el_data`` at the
+tile.
+
 6. Register Ring
 ================
 

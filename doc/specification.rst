@@ -273,9 +273,20 @@ The element is encoded as follows.
 * INT8: C for a positive sign, and the two's complement of C for a negative
   one. -128 is never produced.
 
-A zero lane encodes as C = 0 with its sign, so a negative zero gives 0x80 in
-E4M3 and E5M2, 0x8 in FP4, and 0 in INT8. A result that rounds to zero also
-keeps its sign in the floating-point formats.
+From release 1.2 an element whose code C is 0 is written with sign 0 in every
+format, because the consumer of the write port finds zero elements by
+comparing each element with 0. This covers a zero lane of either sign
+(section 5.4) and a negative result that rounds to C = 0. Releases 1.0 and 1.1
+keep the sign in the floating-point formats. The element written for C = 0 is
+given in the following table.
+
+==========  ===========  ===================================================
+Format      Release 1.2  Releases 1.0 and 1.1
+==========  ===========  ===================================================
+E4M3, E5M2  0x00         0x00 for sign 0, 0x80 for sign 1
+FP4         0x0          0x0 for sign 0, 0x8 for sign 1
+INT8        0x00         0x00
+==========  ===========  ===================================================
 
 5.9 NaN blocks
 --------------

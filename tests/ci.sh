@@ -5,68 +5,77 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
-
-# Run one step and count it
+# Run one step, log it and leave its verdict in build/ci/NAME.status
 step() {
   local name=$1
   shift
   local log=build/ci/${name}.log
   local start=$SECONDS
-  echo "---- ${name}"
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS ${name} ($((SECONDS - start)) s)"
+    echo "PASS ${name} ($((SECONDS - start)) s)" | tee build/ci/${name}.status
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL ${name} ($((SECONDS - start)) s), last lines of ${log}:"
-    tail -n 30 "$log"
+    echo "FAIL ${name} ($((SECONDS - start)) s)" | tee build/ci/${name}.status
+    tail -n 30 "$log" | sed "s/^/${name}: /"
   fi
 }
 
-# Expect a command to fail, for checks seen failing on bad input
-step_fails() {
-  local name=$1
-  shift
-  step "$name" bash -c '! "$@"' _ "$@"
-}
-
+rm -rf build/ci
 mkdir -p build/ci
 
-# Reference model
-step model /usr/bin/python3 -m pytest -q -p no:cacheprovider model/
+# -----------------------------------------------------------------------------
+# Flow lane: eight threads
+# -----------------------------------------------------------------------------
 
-# Sequencer across the tile count wrap
-step sequencer_wrap bash tests/unit/run.sh
+# Tile flow through global placement with its stop checks, the strap track
+# count on the placed tile, then the top through global placement against
+# early tile views with its early checks
+flow_lane() {
+  step tile_flow make tile-ci
+  step strap_tracks env TILE_ODB=build/rqu_tile/flow/results/asap7/rqu_tile/base/3_3_place_gp.odb \
+    TESTS_OUT=build/ci/strap_tracks bash tests/scripts/run.sh grid
+  step top_flow make top-ci
+}
 
-# Control outputs known after reset, four-state
-step fourstate bash tests/fourstate/run.sh
+# -----------------------------------------------------------------------------
+# Function lane: four jobs
+# -----------------------------------------------------------------------------
 
-# Function at both levels
-step bench_tile signoff run signoff/rqu_tile.toml --only lock,design,bench,coverage,mutants -j 4 \
-  --out build/signoff/ci_bench_tile
-step bench_top  signoff run signoff/rqu_top.toml  --only lock,design,bench,coverage,mutants -j 4 \
-  --out build/signoff/ci_bench_top
+# Release 1.1 from the project root, with the lock. ECO 1 from its patched
+# tree, whose vectors the bench reads from that root: the tree script runs
+# the patched model's tests before it writes the vectors.
+ECO1_TREE=build/eco1/tree
 
-# Tile flow through global placement, with its stop checks
-step tile_flow make tile-ci
+function_lane() {
+  step model /usr/bin/python3 -m pytest -q -p no:cacheprovider model/
+  step sequencer_wrap bash tests/unit/run.sh
+  step fourstate bash tests/fourstate/run.sh
+  step bench_tile signoff run signoff/rqu_tile.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff/ci_bench_tile
+  step bench_top signoff run signoff/rqu_top.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff/ci_bench_top
+  step eco1_tree make eco1-tree
+  step bench_tile_eco1 bash -c "cd $ECO1_TREE && signoff run signoff/rqu_tile_eco1.toml \
+    --only design,bench,coverage,mutants -j 4 --out build/signoff/ci_bench_tile_eco1"
+  step bench_top_eco1 bash -c "cd $ECO1_TREE && signoff run signoff/rqu_top_eco1.toml \
+    --only design,bench,coverage,mutants -j 4 --out build/signoff/ci_bench_top_eco1"
+  step handoff_sdc env TESTS_OUT=build/ci/handoff_sdc bash tests/scripts/run.sh handoff_sdc handoff
+}
 
-# Strap track count on its hand-written cases and the placed tile
-step strap_tracks env TILE_ODB=build/rqu_tile/flow/results/asap7/rqu_tile/base/3_3_place_gp.odb \
-  TESTS_OUT=build/ci/strap_tracks bash tests/scripts/run.sh grid
+flow_lane &
+flow_job=$!
+function_lane
+wait $flow_job
 
-# Stand-alone hand-off SDC and the hand-off folder on their hand-written cases
-step handoff_sdc env TESTS_OUT=build/ci/handoff_sdc bash tests/scripts/run.sh handoff_sdc handoff
-
-# Top through global placement against early tile views, with its early checks
-step top_flow make top-ci
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
 
 echo
+cat build/ci/*.status
+passed=$(grep -c '^PASS' build/ci/*.status | awk -F: '{ sum += $2 } END { print sum }')
+failed=$(grep -l '^FAIL' build/ci/*.status | wc -l)
 echo "ci: ${passed} passed, ${failed} failed"
-if ((failed > 0)); then
-  echo "failed steps: ${failures[*]}"
+if ((failed > 0 || passed != 12)); then
+  echo "failed steps: $(grep -h '^FAIL' build/ci/*.status | cut -d' ' -f2 | tr '\n' ' ')"
   exit 1
 fi

@@ -3,7 +3,7 @@
 # =============================================================================
 
 .PHONY: top top-synth top-floorplan top-gplace top-place top-cts top-grt top-route \
-        top-final top-eco top-sources top-flat top-image top-image-routed top-image-congestion top-ci \
+        top-final top-eco top-sources top-flat top-flat-check top-image top-image-routed top-image-congestion top-ci \
         top-check top-clean
 
 TOP_THREADS  ?= 8
@@ -231,8 +231,8 @@ $(TOP_STAMPS)/sources.done: $(TOP_STAMPS)/sources.key $(TOP_STAMPS)/floorplan.do
 # Flat timing of both levels in every mode, from each level's routed
 # netlist and extracted parasitics. The tile's own worst hold at FF comes
 # from its sign-off report, and is printed beside the flat figure.
-TOP_FLAT        := $(TOP_WORK)/flat
-TOP_TILE_ODB    := build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.odb
+TOP_FLAT        ?= $(TOP_WORK)/flat
+TOP_TILE_ODB    ?= build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.odb
 TOP_TILE_REPORT ?= build/signoff/rqu_tile/report.json
 TOP_FLAT_MODES  := func shift capture
 TOP_LIB_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -240,6 +240,11 @@ TOP_LIBS         = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT
                      $(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*)))
 
 $(TOP_STAMPS)/flat.done: $(TOP_STAMPS)/flat.key $(TOP_STAMPS)/eco.done
+	$(MAKE) --no-print-directory top-flat-check
+	touch $@
+
+# The same check on other databases, without a stamp
+top-flat-check:
 	@mkdir -p $(TOP_FLAT)
 	rm -f $(TOP_FLAT)/rqu_top.v $(TOP_FLAT)/rqu_top.spef $(TOP_FLAT)/rqu_tile.v $(TOP_FLAT)/rqu_tile.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flat_extract.tcl RUN_LOG_NAME_STEM=flat_top \
@@ -260,7 +265,6 @@ $(TOP_STAMPS)/flat.done: $(TOP_STAMPS)/flat.key $(TOP_STAMPS)/eco.done
 	    grep -E '^(PASS|FAIL)  |^flat_timing' $(TOP_FLAT)/$$mode.log | grep -v '^PASS  link_'; \
 	  done; \
 	  exit $$failed
-	touch $@
 
 top-synth:     $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done

@@ -1,0 +1,144 @@
+# =============================================================================
+# rqu_tile_eco1.toml : Sign-off configuration of the tile after ECO 1
+# =============================================================================
+
+include = "signoff/rqu_tile.limits.toml"
+design  = "designs/rqu_tile.json"
+
+[vars]
+tile_result = "build/rqu_tile/flow/results/asap7/rqu_tile/eco1"   # the patch on the routed release 1.1 tile
+
+# The patched RTL through the frozen synthesis settings, so that equiv
+# proves the hand patch at the sixteen sign registers
+[files]
+synth = "build/rqu_tile/flow/results/asap7/rqu_tile/eco1_synth/1_2_yosys.v"
+odb   = "$tile_result/6_final.odb"
+gds   = "$tile_result/6_final.gds"
+
+[frozen]
+start  = "build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "functional ECO on the signed-off release 1.1 tile; the tile's pins, outline, clock tree and placed cells are those that the top was built with"
+
+# -----------------------------------------------------------------------------
+# Goals of the ECO: no start cell moved, at most 2% of the 19,951 signal nets
+# of the release 1.1 tile rerouted
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 399
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rqu_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rqu_tile_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Tile testbench at the tile's own ports, beside the top-level bench
+# -----------------------------------------------------------------------------
+
+[[extra_bench]]
+top       = "rqu_tile_tb"
+files     = ["tb/rqu_tile_tb.sv"]
+timescale = "1ns/10fs"
+plusargs  = ["+test=tile"]
+
+# -----------------------------------------------------------------------------
+# Timing: crossing bound, drivers, loads and the tile's own port budgets
+# -----------------------------------------------------------------------------
+
+[timing]
+max_delay_ns = 0.943               # shadow copy bound, one core period
+
+[[timing.port]]
+name   = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name   = "ring_clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name     = "drn_*"                 # spine 600 ps, tile 315 ps, uncertainty 28 ps
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name     = "cfg_load"
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name     = "xp_shared*"
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "xp_max*"
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "el_*"
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name     = "scan_in*"              # chains 0 to 2 on clk, chain 3 on ring_clk at 2.0 ns
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name     = "ring_in_*"             # half of the ring period on each side
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = "ring_rst_n"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "ring_out_*"
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan and are stitched into chains after global placement; scan_en is 0 in functional operation"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ring.g_scale[*].value", "u_ring.format"]
+reason = "ring-domain shadows copied into the active registers on the clk edge that cfg_load enables; the commit protocol holds every shadow stable from before the commit returns until after the copy, and set_max_delay bounds the path to one core period"
