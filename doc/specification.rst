@@ -790,3 +790,98 @@ drives the tile's own ports with rows from the reference model, and is run
 with the tile's coverage and mutant checks. It reaches the lane maximum of a
 tile with no normal lane, which the block combiner hides from every top-level
 port.
+
+12. Functional ECO 1: Unsigned Zero Elements
+============================================
+
+Release 1.2 writes every element whose code C is 0 with sign 0 (section 5.8).
+It is made as an ECO on release 1.1. The RTL, testbench, constraints and
+flow scripts of release 1.1 are kept as they are, so that ``make`` rebuilds
+its databases, and the change is applied by ``eco/eco1/``.
+
+12.1 Patch and patched tree
+---------------------------
+
+``eco/eco1/eco1.patch`` holds the term in the lane encoder, the model's rule
+with its unit tests and the vector generator's rows of negative zero
+accumulators, negative zero scales and negative results that round to zero
+in every format. ``make eco1-tree`` copies the project's files to
+``build/eco1/tree``, applies the patch, runs the model's unit tests and
+regenerates ``tests/cases`` there. The testbench reads its vectors from the
+folder in which sign-off starts, so both ECO configurations are signed off
+from that tree's root. The tree's ``build`` folder links the builds of both
+levels, so a database has the same path from either root.
+
+12.2 Tile
+---------
+
+The sign is bit 7 of each lane's byte in MXFP8 and bit 3 in MXFP4, and bit 3
+is a code bit in the other formats, so sixteen ``el_data`` registers of a
+tile change. The patch is made at their D inputs on the routed release 1.1
+tile (``eco/eco1/tile_patch.tcl``):
+
+::
+
+   D7' = D7 AND OR(D6 .. D0)
+   D3' = D3 AND (NOT fp4 OR OR(D2 .. D0))
+
+where fp4 is format 3 of ``stage8_format``. This holds in every format,
+because an INT8 element with C != 0 has a nonzero low seven bits and an FP4
+element has D7 = 0. The cells are listed in the following table.
+
+=================  =====================  =====  ======================================
+Cell               Function               Count  Placed beside
+=================  =====================  =====  ======================================
+OR4x1              OR of D6 to D3         8      the lane's bit 6 to 3 registers
+OR3x1              OR of D2 to D0         8      the lane's bit 2 to 0 registers
+OA21x2             D7 and D3 gates        16     their register
+NAND2x1            NOT fp4                1      the bit 3 registers
+=================  =====================  =====  ======================================
+
+The filler and decap cells are taken out and every start cell is locked
+while the 33 cells are legalized, one site clear on each side. The filler
+placer then fills the gaps again, naming each cell by its row and site, so
+a gap that no new cell took gets back the cells that it had. Only the nets
+whose pins changed lose their wires. Where the router stops on a pin without
+access (DRT-1231), the wires of that pin's net are removed as well and the
+route runs again, never the whole block. Each mode is then timed at SS and
+FF on sign-off's extraction of the patched layout and repaired where it
+fails (``eco/eco1/tile_repair.tcl``). The final report, GDS and views follow,
+the views one corner a session. The pins, outline, clock tree and placed
+start cells do not change.
+
+The paths into the sixteen registers had about 410 ps of setup slack at SS
+in release 1.1, against the 30 to 40 ps that the two gate levels add, and
+hold only gains.
+
+12.3 Top
+--------
+
+The release 1.1 top database is kept. Only its GDS is merged again, with the
+patched tile's layout and abstract (``build/rqu_top/flow/results/asap7/rqu_top/eco1``),
+and the top is signed off with the patched tile's views, netlist,
+parasitics and GDS. The tile's pins and clock arcs are unchanged, so the
+top's timing reads the same as in release 1.1.
+
+12.4 Sign-off
+-------------
+
+``signoff/rqu_tile_eco1.toml`` and ``signoff/rqu_top_eco1.toml`` include
+their level's locked limits, so the limits are those of release 1.1. The
+tile's ``files.synth`` is the synthesis of the patched RTL with the tile's
+own settings, so that ``equiv`` proves the hand patch. The frozen items and
+goals are given in the following table.
+
+=====  =============================================  ==========================================  ================================
+Level  Start                                          Kept                                        Goals
+=====  =============================================  ==========================================  ================================
+tile   release 1.1 tile database after its hold ECO   ports, pins, pin order, outline, clock      no start cell moved, at most 399
+                                                      tree, placement                             nets rerouted (2% of 19,951)
+top    release 1.1 top's final netlist                ports, netlist, clock tree                  die at most 65,000 um2
+=====  =============================================  ==========================================  ================================
+
+The top starts from the netlist because its database is the final one, and
+a start equal to the final database cannot be compared. Cells added,
+removed and resized are reported. Every own check runs on the ECO build
+(``make eco1-own-checks``), the four-state reset simulation from the
+patched tree.

@@ -12,14 +12,11 @@ set failed [catch {
 
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Layers/M1" visible true
-  gui::set_display_controls "Layers/M2" visible true
-  gui::set_display_controls "Layers/M3" visible true
   gui::set_display_controls "Misc/Instances/names" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
 
   # The lane's eight el_data registers, the patch cells and the decoder
-  select -type Inst -name "el_data\\\[*\\\]\$_DFF_P_" -highlight 1
+  select -type Inst -name "el_data*" -highlight 1
   select -type Inst -name "eco1_lane${lane}_*" -highlight 0
   select -type Inst -name eco1_fp4_decode -highlight 2
 

@@ -2,7 +2,7 @@
 # rules.mk : ECO 1 build rules, unsigned zero elements
 # =============================================================================
 
-.PHONY: eco1-tree eco1-synth eco1-patch eco1-tile eco1-views eco1-top eco1 eco1-signoff-tile \
+.PHONY: eco1-tree eco1-synth eco1-patch eco1-tile eco1-top eco1 eco1-signoff-tile \
         eco1-signoff-top eco1-record eco1-own-checks eco1-fourstate eco1-handoff eco1-image
 
 # The patched project tree, whose root the ECO's sign-off starts from. Its
@@ -37,7 +37,7 @@ eco1-tree:
 # stage that it starts from has changed
 ECO1_INPUTS_synth := $(addprefix $(ECO1_TREE)/,$(TILE_RTL)) $(TILE_SDC) $(TILE_SDC_COMMON)
 ECO1_INPUTS_patch := eco/eco1/tile_patch.tcl eco/eco1/eco_steps.tcl
-ECO1_INPUTS_tile  := eco/eco1/tile_repair.tcl eco/eco1/eco_steps.tcl \
+ECO1_INPUTS_tile  := eco/eco1/tile_repair.tcl eco/eco1/eco_steps.tcl $(HANDOFF_SDC_MENDED) \
                      constraints/rqu_tile_func.sdc constraints/rqu_tile_shift.sdc $(TILE_SDC_COMMON) \
                      flow/scripts/write_views.tcl flow/scripts/parasitics_check.tcl
 ECO1_INPUTS_top   := $(ECO1_STAMPS)/tile.key $(TOP_STAMPS)/eco.key
@@ -89,8 +89,14 @@ $(ECO1_STAMPS)/patch.done: $(ECO1_STAMPS)/patch.key $(TILE_STAMPS)/eco.done
 	touch $@
 
 # Each mode's repair round reads sign-off's extraction of the patched
-# layout. The final report, GDS and views follow, one corner a session.
-$(ECO1_STAMPS)/tile.done: $(ECO1_STAMPS)/tile.key $(ECO1_STAMPS)/patch.done
+# layout, with the clock gates' Liberty mended as sign-off's timer reads it.
+# With the kit's own files, every register behind a gate loses its clock in
+# shift, and the round read -74.4 ps of hold at FF where sign-off found none
+# (runs/eco1_x1.rst). The final report, GDS and views follow, one corner a
+# session.
+ECO1_REPAIR_LIBS = $(addprefix $(CURDIR)/,$(call HANDOFF_SDC_SEQ,$(1))) $(call HANDOFF_SDC_KIT,$(1))
+
+$(ECO1_STAMPS)/tile.done: $(ECO1_STAMPS)/tile.key $(ECO1_STAMPS)/patch.done $(HANDOFF_SDC_MENDED)
 	cp $(ECO1_TILE_RESULTS)/6_eco1_patched.odb $(ECO1_TILE_RESULTS)/6_1_fill.odb
 	rm -rf $(ECO1_ROUND); mkdir -p $(ECO1_ROUND)
 	cp $(ECO1_TILE_RESULTS)/6_1_fill.odb $(ECO1_ROUND)/6_final.odb
@@ -101,6 +107,7 @@ $(ECO1_STAMPS)/tile.done: $(ECO1_STAMPS)/tile.key $(ECO1_STAMPS)/patch.done
 	  cp constraints/rqu_tile_$$mode.sdc $(ECO1_TILE_RESULTS)/6_eco1_$$mode.sdc && \
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1/tile_repair.tcl RUN_LOG_NAME_STEM=6_eco1_repair_$$mode \
 	    ECO_MODE=$$mode ECO_MODE_SDC=6_eco1_$$mode.sdc \
+	    SLOW_LIB_FILES="$(call ECO1_REPAIR_LIBS,SS)" FAST_LIB_FILES="$(call ECO1_REPAIR_LIBS,FF)" \
 	    ECO_SPEF_SLOW=$(CURDIR)/$(ECO1_ROUND)/parasitics_run/parasitics/SS.spef \
 	    ECO_SPEF_FAST=$(CURDIR)/$(ECO1_ROUND)/parasitics_run/parasitics/FF.spef || exit 1; \
 	done
@@ -131,10 +138,13 @@ $(ECO1_STAMPS)/top.done: $(ECO1_STAMPS)/top.key $(ECO1_STAMPS)/tile.done $(TOP_S
 	cmp $(TOP_ECO_RESULTS)/6_final.odb $(ECO1_TOP_RESULTS)/6_final.odb
 	touch $@
 
-eco1-synth: eco1-tree $(ECO1_STAMPS)/synth.done
+# The patched tree is made once by eco1-tree. It is not made again by the
+# targets below, because a copy would reset the records that sign-off's
+# --record writes into the tree.
+eco1-synth: $(ECO1_STAMPS)/synth.done
 eco1-patch: $(ECO1_STAMPS)/patch.done
-eco1-tile:  eco1-tree $(ECO1_STAMPS)/synth.done $(ECO1_STAMPS)/tile.done
-eco1-top:   eco1-tree $(ECO1_STAMPS)/top.done
+eco1-tile:  $(ECO1_STAMPS)/synth.done $(ECO1_STAMPS)/tile.done
+eco1-top:   $(ECO1_STAMPS)/top.done
 eco1:       eco1-tile eco1-top
 
 # =============================================================================
@@ -170,7 +180,7 @@ ECO1_CHECK_VARS = TILE_ECO_RESULTS=$(ECO1_TILE_RESULTS) TILE_VIEWS=$(ECO1_VIEWS)
   TOP_TILE_ODB=$(ECO1_TILE_RESULTS)/6_final.odb TOP_TILE_REPORT=$(ECO1_SIGNOFF)/rqu_tile_eco1/report.json \
   SCAN_WORK=$(ECO1_WORK)/checks
 
-eco1-fourstate: eco1-tree
+eco1-fourstate:
 	cd $(ECO1_TREE) && bash tests/fourstate/run.sh
 
 eco1-own-checks: eco1-fourstate
