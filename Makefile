@@ -46,24 +46,28 @@ handoff-collect: handoff-sdc
 # =============================================================================
 
 # Both levels of release 1.1 are built to GDS with their hold ECO stages.
-# Beside the top's build, the release 1.1 tile is signed off again to show
-# that it was rebuilt unchanged, then ECO 1 is made on it and the patched
-# tile is signed off from the patched tree. Once the top is built, its GDS
-# is merged with the patched tile, the top is signed off with the patched
-# tile's views, every own check runs on the ECO build and the hand-off
-# folder is collected from it. Each step prints its start and end, and the
+# Beside the top's build, ECO 1 is made on the tile while the release 1.1
+# tile is signed off again on three jobs, to show that it was rebuilt
+# unchanged, and the patched tile is then signed off from the patched tree.
+# Once the top is built, its GDS is merged with the patched tile, the top is
+# signed off with the patched tile's views, every own check runs on the ECO
+# build and the hand-off folder is collected from it. The recipe runs its
+# sub-makes even under make -n. Each step prints its start and end, and the
 # target fails at the end if any of them failed.
 STEP = echo "signoff: $(1) $(2) $$(date -u +%FT%TZ)"
 
 signoff:
 	@$(call STEP,build,start); $(MAKE) --no-print-directory tile eco1-tree || exit 1; \
 	failed=0; mkdir -p build/signoff $(ECO1_SIGNOFF); \
-	( $(call STEP,rqu_tile,start); \
-	  signoff run signoff/rqu_tile.toml --record -j 4 --out build/signoff/rqu_tile \
-	    > build/signoff/rqu_tile.log 2>&1; status=$$?; $(call STEP,rqu_tile,end); \
+	( ( $(call STEP,rqu_tile,start); \
+	    signoff run signoff/rqu_tile.toml --record -j 3 --out build/signoff/rqu_tile \
+	      > build/signoff/rqu_tile.log 2>&1; status=$$?; $(call STEP,rqu_tile,end); exit $$status ) & \
+	  base_job=$$!; status=0; \
 	  $(call STEP,eco1-tile,start); \
-	  $(MAKE) --no-print-directory eco1-tile > $(ECO1_WORK)/tile.log 2>&1 || exit 1; \
-	  $(call STEP,eco1-tile,end); $(call STEP,rqu_tile_eco1,start); \
+	  $(MAKE) --no-print-directory eco1-tile > $(ECO1_WORK)/tile.log 2>&1 || status=1; \
+	  $(call STEP,eco1-tile,end); wait $$base_job || status=1; \
+	  test -f $(ECO1_STAMPS)/tile.done || exit 1; \
+	  $(call STEP,rqu_tile_eco1,start); \
 	  $(MAKE) --no-print-directory eco1-signoff-tile > $(ECO1_SIGNOFF)/rqu_tile_eco1.log 2>&1 || status=1; \
 	  $(call STEP,rqu_tile_eco1,end); exit $$status ) & \
 	tile_job=$$!; \

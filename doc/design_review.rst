@@ -128,16 +128,18 @@ E1     high      Started from the project root, the ECO bench reads    The patch
                  release 1.1's vectors, which expect 0x80 in 1,295     applied and its vectors regenerated, and the ECO's         ``bench_top_eco1`` from the tree; the
                  elements over 697 of the 1,024 workload rows          sign-off starts from its root                              tree's bench fails on the release 1.1
                                                                                                                                   encoder (``runs/eco1_vectors.rst``)
-E2     high      The top's database is unchanged, so a frozen start    The top's ``[frozen]`` starts from the release 1.1 top's   ``frozen`` of ``rqu_top_eco1``          open  
-                 equal to it is the final file and cannot be           final netlist, keeping ports, netlist and clock tree
-                 compared
-E3     high      The top's GDS still holds the release 1.1 tile, so    After the tile ECO only the top's GDS merge runs again,    ``drc``, ``lvs`` and ``levels`` of      open  
-                 LVS against the patched tile fails, or the chip       with the patched tile's GDS and abstract                   ``rqu_top_eco1``
-                 still writes 0x80
+E2     high      The top's database is unchanged, so a frozen start    The top's ``[frozen]`` starts from the release 1.1 top's   ``frozen`` of ``rqu_top_eco1`` on       closed
+                 equal to it is the final file and cannot be           final netlist, keeping ports, netlist and clock tree       trial X1: 0 changes of ports, netlist
+                 compared                                                                                                         and clock tree
+E3     high      The top's GDS still holds the release 1.1 tile, so    After the tile ECO only the top's GDS merge runs again,    ``drc``, ``lvs`` and ``levels`` of      closed
+                 LVS against the patched tile fails, or the chip       with the patched tile's GDS and abstract                   ``rqu_top_eco1`` on the merged GDS of
+                 still writes 0x80                                                                                                trial X1
 E4     medium    Three model tests assert the old sign, so the         The patch changes those tests with the model, and the      CI ``eco1_tree`` (model tests in the    closed
                  patched model fails five cases, and CI runs the       tree script runs them before it writes the vectors         tree, 49 passed)
                  model tests only on the unpatched tree
-E5     medium    Copying the resynthesised cones of the sixteen sign   D7' = D7 AND OR(D6..D0) and D3' = D3 AND (NOT fp4 OR       ``equiv`` of ``rqu_tile_eco1`` against  open  
+E5     medium    Copying the resynthesised cones of the sixteen sign   D7' = D7 AND OR(D6..D0) and D3' = D3 AND (NOT fp4 OR       ``equiv`` of ``rqu_tile_eco1`` against  closed
                  registers adds several hundred nets and breaks the    OR(D2..D0)), 33 cells a tile, proved against the patched   the patched synthesis; its ``frozen``
-                 2% reroute goal; bit 7 alone leaves FP4 at 0x8        synthesis                                                  figures
+                 2% reroute goal; bit 7 alone leaves FP4 at 0x8        synthesis                                                  figures on trial X1: 2,366 registers
+                                                                                                                                  proved, 33 cells added, 195 of 19,951
+                                                                                                                                  nets rerouted
 =====  ========  ====================================================  =========================================================  ======================================  ========

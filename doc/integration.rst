@@ -16,7 +16,12 @@ with its abstract and timing views, so that the top can be timed and
 rebuilt. The hand-off folder is written by ``scripts/handoff.py`` from the
 final databases of one build, with a ``manifest.json`` that gives each file's
 sha256 and size, the run name, the git commit of the checkout and whether it
-held uncommitted changes. Ports and protocols are specified in the interface
+held uncommitted changes. From release 1.2 the folder is
+``build/handoff_eco1``, collected by ``make eco1-handoff`` from the ECO
+build: the patched tile's GDS, abstract, views, netlist and SPEF, and the
+top's GDS merged with that tile, beside the top's release 1.1 netlist, SPEF
+and constraints (specification, section 12). The tile's pins, abstract and
+clock arcs are those of release 1.1. Ports and protocols are specified in the interface
 document (RQU Requantization Unit: Interface), budgets and exceptions in the
 constraints document (RQU Requantization Unit: Constraints), and the grid in
 the power grid note (RQU Requantization Unit: Power Grid).

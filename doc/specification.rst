@@ -850,9 +850,10 @@ fails (``eco/eco1/tile_repair.tcl``). The final report, GDS and views follow,
 the views one corner a session. The pins, outline, clock tree and placed
 start cells do not change.
 
-The paths into the sixteen registers had about 410 ps of setup slack at SS
+The worst path into the sixteen registers had 407 ps of setup slack at SS
 in release 1.1, against the 30 to 40 ps that the two gate levels add, and
-hold only gains.
+hold only gains. On trial run X1 it had 307 ps after the patch, and hold at
+these registers rose from 27 to 36 ps at FF.
 
 12.3 Top
 --------

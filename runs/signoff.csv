@@ -33,3 +33,37 @@ rqu_top,setup_slack_ns,0.028714
 rqu_top,synth_cells,7828
 rqu_top,timed_endpoints,17868
 rqu_top,wire_length_um,529524
+rqu_tile_eco1,bench_drain_cycles,64
+rqu_tile_eco1,bench_latency_cycles,10
+rqu_tile_eco1,bench_workload_end_ns,1376.31
+rqu_tile_eco1,bench_workload_start_ns,411.62
+rqu_tile_eco1,cell_area_um2,2740.4
+rqu_tile_eco1,core_area_um2,4483.64
+rqu_tile_eco1,die_area_um2,4777.57
+rqu_tile_eco1,excepted_endpoints,260
+rqu_tile_eco1,exceptions,4
+rqu_tile_eco1,hold_slack_ns,0.003987
+rqu_tile_eco1,max_delays_ns,0.943
+rqu_tile_eco1,period_ns,0.943
+rqu_tile_eco1,power_mw,13.848
+rqu_tile_eco1,setup_slack_ns,0.012549
+rqu_tile_eco1,synth_cells,18208
+rqu_tile_eco1,timed_endpoints,9724
+rqu_tile_eco1,wire_length_um,66293.6
+rqu_top_eco1,bench_drain_cycles,64
+rqu_top_eco1,bench_latency_cycles,10
+rqu_top_eco1,bench_workload_end_ns,1376.31
+rqu_top_eco1,bench_workload_start_ns,411.62
+rqu_top_eco1,cell_area_um2,2213.45
+rqu_top_eco1,core_area_um2,63888.4
+rqu_top_eco1,die_area_um2,64995.3
+rqu_top_eco1,excepted_endpoints,56
+rqu_top_eco1,exceptions,10
+rqu_top_eco1,hold_slack_ns,0.003759
+rqu_top_eco1,max_delays_ns,0.943
+rqu_top_eco1,period_ns,0.943
+rqu_top_eco1,power_mw,134.405
+rqu_top_eco1,setup_slack_ns,0.028709
+rqu_top_eco1,synth_cells,7828
+rqu_top_eco1,timed_endpoints,17868
+rqu_top_eco1,wire_length_um,529524

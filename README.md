@@ -34,6 +34,14 @@ release 1.1 column below is R6's, read from that build. Commits after
 bf1cb71 change the records, the documents and the census script
 `scripts/drain_input_cells.tcl` only. `signoff/pending` is empty.
 
+Release 1.2 writes every element whose code is 0 with sign 0 (0x00 in
+MXFP8, 0x0 in MXFP4), made as a functional ECO on release 1.1 (below). It is
+**not released yet**: its release run, one `make signoff` from an empty
+build folder, has not been made. Its flow passed once on trial run X1, on a
+copy of R6's build: the tile ECO and both ECO configurations' sign-off gave
+SIGNOFF PASS for `rqu_tile_eco1` (27 passed) and `rqu_top_eco1` (29 passed)
+with every own check passing (`runs/eco1_x1.rst`).
+
 The tile's timing views of release 1.0 and of runs up to R3 were written
 without the extraction: `extract_parasitics` does not pass its result to
 the timer, and the view script did not read it back. Since commit 13c0822
@@ -142,7 +150,7 @@ run R6. Where R6's inputs were those of the runs before it, it gave their
 results: the tile's sign-off figures equal R5's (`runs/signoff.csv` was
 unchanged by its `--record`), and the top's ECO printed R5b's figures.
 
-The review rows of the narrower spine (design review, section 1) are
+The review rows of the narrower spine (design review, section 3) are
 covered by R6 as follows.
 
 | Row | Finding | Covered by (R6) | Status |
@@ -151,20 +159,85 @@ covered by R6 as follows.
 | D2 | With 15 bumps a net, the VSS drop at the band is estimated at 1.8 to 1.9% of the top's 2.0% | top sign-off `ir`: VSS 1.603% at the band, VDD 0.969%; IR sum VSS 1.750% / 2.187%; no reinforcement | closed |
 | D3 | About 2,180 wires cross just above the band | global route: no overflow, 2,068 guides across the cut, 52% of 3,953 usable tracks (`runs/pictures/rqu_top_congestion_r6.png`) | closed |
 
+## Release 1.2
+
+Release 1.2 writes every element whose magnitude code C is 0 with sign 0 in
+E4M3, E5M2 and FP4, because the consumer of the write port finds zero
+elements by comparing each element with 0 (specification, section 5.8;
+interface, section 5). INT8, the shared scale, NaN blocks, rate, latency,
+ports and the register map are unchanged. It is a functional ECO on release
+1.1 (specification, section 12). The RTL, testbench, constraints, flow
+scripts and sign-off configurations of release 1.1 stay as they are, so
+`make` rebuilds R6's databases, and `rtl/` is locked beside `tb/`.
+`eco/eco1/` holds the patch (the encoder term, the model's rule with its unit
+tests and the vector generator's new rows), the script that applies it to a
+copy of the tree under `build/eco1/tree`, the tile's ECO stage and its build
+rules. On the routed release 1.1 tile, the sixteen sign registers' D inputs
+are gated by 33 new cells with every start cell locked, and only the changed
+nets are routed again. The top's database is release 1.1's, and only its GDS
+is merged again with the patched tile. Both levels are signed off from the
+patched tree's root with `signoff/rqu_tile_eco1.toml` and
+`signoff/rqu_top_eco1.toml`, which include the same locked limits.
+
+Its flow passed on trial run X1 at commit 15a7083, on a copy of R6's build
+folder, so its start databases are R6's own files (`runs/eco1_x1.rst`). The
+following table gives X1's figures beside release 1.1's.
+
+| Figure | Release 1.1 (R6) | Release 1.2 trial (X1) |
+|---|---|---|
+| Tile setup / hold | +13.0 ps SS / +4.1 ps FF | +12.5 ps SS / +4.0 ps FF |
+| Sixteen sign registers, worst setup at SS | 407.1 ps | 307.4 ps |
+| Tile cells added / removed / resized / moved | | 33 / 0 / 0 / 0 |
+| Tile nets rerouted (goal 399, 2%) | | 195 of 19,951 |
+| Filler and decap cells given way | | 51 of 19,999 |
+| Tile cells, cell area | 19,812, 2,737.2 um2 | 19,845, 2,740.4 um2 |
+| Tile power over the workload | 13.83 mW | 13.85 mW |
+| Tile mutants, coverage | 30 of 30 (29 at release), 100/100% | 30 of 30, 100/100% |
+| Top setup / hold | +28.7 ps SS / +3.8 ps FF (`shift`) | +28.7 ps SS / +3.8 ps FF (`shift`) |
+| Top power over the workload | 134.27 mW | 134.41 mW |
+| Top IR drop | VDD 0.969%, VSS 1.603% | VDD 0.969%, VSS 1.603% |
+| IR sum at 1.0x / 1.25x | VDD 1.101% / 1.376%, VSS 1.750% / 2.187% | VDD 1.101% / 1.376%, VSS 1.750% / 2.188% |
+| Views check | 0.00 ps on 1,236 arcs a corner | 0.00 ps on 1,236 arcs a corner |
+| SLVT share | 0.43% (tile 0.37%) | 0.43% (tile 0.37%) |
+| Flat timing | func 27, shift 43, capture 51 items, 0 failed; stage 1 to tile hold +34.9 ps | func 27, shift 43, capture 51 items, 0 failed; stage 1 to tile hold +35.0 ps |
+| ECO stage time | | patch 61.6 min (detailed route 54.9 min on 4 threads), repair rounds, GDS and views 7.5 min |
+
+Release 1.1 is rebuilt by `git checkout bf1cb71` and `make signoff RUN=R6`,
+and release 1.0 by `git checkout c6dbcd8` and `make signoff RUN=R2`, each
+from a clean checkout with `build/` an empty folder. On later commits
+`make signoff` builds release 1.1's databases, applies ECO 1 and signs off
+the ECO configurations; `make signoff-base` then signs off release 1.1's top,
+runs the own checks and collects release 1.1's hand-off from the same build.
+
+The review rows of ECO 1 (design review, section 4) are covered as follows.
+
+| Row | Finding | Covered by | Status |
+|---|---|---|---|
+| E1 | Started from the project root, the ECO bench reads release 1.1's vectors | CI `bench_tile_eco1` and `bench_top_eco1` from the patched tree; the tree's bench fails on the release 1.1 encoder (`runs/eco1_vectors.rst`) | closed |
+| E2 | The top's frozen start would equal its final database | X1: `frozen` of `rqu_top_eco1` from the release 1.1 netlist, ports, netlist and clock tree with 0 changes | closed |
+| E3 | The top's GDS would still hold the release 1.1 tile | X1: the top's GDS merged with the patched tile; `drc`, `lvs` and `levels` of `rqu_top_eco1` pass | closed |
+| E4 | The patched model fails its own unit tests | CI `eco1_tree`: the patched model's 49 tests in the tree | closed |
+| E5 | Copying the resynthesised cones would duplicate each lane's encoder | X1: 33 cells; `equiv` of `rqu_tile_eco1` against the patched synthesis (2,366 registers); 195 nets rerouted | closed |
+
 ## Test command
 
 ```
 make ci
 ```
 
-`.ci/run` installs what it needs and runs it. It runs the model tests, the
-sequencer's tile-count wrap test, the four-state reset simulation,
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
-tile through global placement with its stop checks, the floorplan target
-check and `signoff run --early`, the strap track count on its cases and on
-the placed tile, the hand-off SDC comparison and the hand-off folder on
-their hand-written cases, and the top through global placement
-against early tile views with `signoff run --early`. The installed `signoff`
+`.ci/run` installs what it needs and runs it. It runs two lanes side by
+side. The flow lane runs the tile through global placement with its stop
+checks, the floorplan target check and `signoff run --early`, the strap
+track count on its cases and on the placed tile, and the top through global
+placement against early tile views with `signoff run --early`. The function
+lane runs the model tests, the sequencer's tile-count wrap test, the
+four-state reset simulation, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels of release 1.1, then
+`make eco1-tree` (the patched tree, with the patched model's tests) and
+`signoff run --only design,bench,coverage,mutants` of both ECO 1
+configurations from that tree's root, and the hand-off SDC comparison and
+the hand-off folder on their hand-written cases. It took about 24 min on
+this machine at commit 3fa7419. The installed `signoff`
 command is required: it is the project's sign-off, and only SIGNOFF PASS is
 signed off. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD,
 Verilator and Icarus Verilog are required as well, and ImageMagick for the
@@ -174,20 +247,28 @@ pictures.
 
 `make` builds the tile (through its hold ECO and its views, written one
 corner a session from the ECO database), the top (through its hold ECO
-round and the bump feed points) and the hand-off folder `build/handoff`.
-`make signoff` builds both levels, runs `signoff run --record` on each
-(the tile's beside the top's build),
-the project's own checks (`make own-checks`: scan shift, SLVT share, IR
-sum, the final floorplan check, the tile's strap track count, the views
-check `make view-check` and the flat
-timing check, which reads the tile's sign-off report) and then collects the
-hand-off with sign-off's parasitics and the stand-alone SDC files of
-`make handoff-sdc`, printing each step's start and end. `scripts/stage_times.py`
-tabulates the stages' wall time and memory. `make scripts-test` runs the own
-checks on failing inputs from `tests/cases/`. `make top-check` holds the
-placed top to its floorplan and scan targets, and CI runs it on the top
-after global placement. Each flow stage reruns only when the content of its
-inputs or of its own settings changes.
+round and the bump feed points) and the hand-off folder `build/handoff` of
+release 1.1. `make signoff` builds both levels of release 1.1 and then
+ECO 1: the patched tree (`make eco1-tree`), the synthesis of the patched RTL
+(`make eco1-synth`), the tile's patch (`make eco1-patch`), its repair rounds,
+GDS and views (`make eco1-tile`) and the top's GDS merge (`make eco1-top`).
+Beside the top's build it signs off the release 1.1 tile again with
+`--record` while the tile's ECO runs, then the patched tile from the tree's
+root. It then signs off the top with the patched tile, copies both ECO
+configurations' records back into `runs/signoff.csv` (`make eco1-record`),
+runs every own check on the ECO build (`make eco1-own-checks`: the
+four-state reset simulation from the tree, scan shift, SLVT share, IR sum,
+the final floorplan check, the tile's strap track count, the views check
+and the flat timing check) and collects the hand-off from it into
+`build/handoff_eco1` (`make eco1-handoff`), printing each step's start and
+end. The recipe runs its sub-makes even under `make -n`. `make own-checks`
+and `make handoff` do the same on release 1.1's databases.
+`scripts/stage_times.py` tabulates the stages' wall time and memory.
+`make scripts-test` runs the own checks on failing inputs from
+`tests/cases/`. `make top-check` holds the placed top to its floorplan and
+scan targets, and CI runs it on the top after global placement. Each flow
+stage reruns only when the content of its inputs or of its own settings
+changes.
 
 ## Closed
 
@@ -220,6 +301,13 @@ inputs or of its own settings changes.
 - Stand-alone hand-off SDC files for each level, mode and corner, equal to
   sign-off's figures and reference pins on R6's databases, with failing
   cases in CI.
+
+- ECO 1 flow (release 1.2): the patch, the patched tree with the patched
+  model's tests and vectors, the tile's patch of the sixteen sign registers
+  with locked start cells and only the changed nets rerouted (195 of 19,951,
+  0 cells moved), repair rounds in both modes on sign-off's extraction, the
+  top's GDS merge, and SIGNOFF PASS of `rqu_tile_eco1` and `rqu_top_eco1`
+  with every own check passing on trial run X1 (review rows E1 to E5).
 
 ## Open
 
@@ -256,6 +344,20 @@ inputs or of its own settings changes.
   session.
 - A release counts the design's own bench alone, where mutant 22 of the tile
   is not visible at any top-level port (tile 29 of 30 at release).
+
+- Release 1.2 has no release run yet. X1 started from a copy of R6's build
+  and ran the ECO stage in steps, with one repair round stopped and the
+  tile's `--record` run twice (`runs/eco1_x1.rst`); one `make signoff` from
+  an empty build folder and `signoff run --release` on both ECO
+  configurations are still to be made.
+- The ECO's detailed route took 54.9 min on 4 threads for 99 open nets,
+  because its first two passes visit every routing tile of the block.
+- The tile ECO's repair branch (`repair_timing`, legalization and route)
+  has not run on a real miss: in X1 both modes met timing, and its only
+  run was on a false shift miss, which was stopped.
+- In the patched tree the tile's mutants are drawn in another order, so
+  release 1.1's survivor 22 is number 21 there; X1 caught 30 of 30 at
+  record, and `--release` has not been run on the ECO configurations.
 
 ## RTL freeze
 
