@@ -116,6 +116,11 @@ Step (UTC)                                        Verdict
                                                   check (1,236 arcs a corner at 0.00 ps), flat
                                                   timing func 27, shift 43, capture 51 items,
                                                   0 failed
+``rqu_tile_eco1``, ``--release``                  SIGNOFF PASS, 28 passed (03:59 to 04:32, 3 jobs);
+                                                  mutants 29 of 30 with the design's own
+                                                  bench (survivor 21, release 1.1's 22);
+                                                  every figure equal to its committed record
+``rqu_top_eco1``, ``--release``                   SIGNOFF PASS, 30 passed (04:21 to 04:53, 8 jobs)
 ``make eco1-handoff``                             33 files in ``build/handoff_eco1`` (03:50 to
                                                   03:58), manifest naming run X1 and commit
                                                   15a7083 (dirty: the records and this file);

@@ -55,5 +55,5 @@ R5b-top,rqu_top,04bf7c2,eco signoff,28.7,,3.8,0,0,14594,2213.4,,R5 routed top wi
 R6-tile,rqu_tile,bf1cb71,signoff,13.0,0.0,4.1,0,0,19812,2737.2,61.53,release run of release 1.1 from an empty build folder; figures equal R5's; SIGNOFF PASS with --record (27) and --release (28); view-check passes at 0.00 ps; runs/release_r6.rst
 R6-top,rqu_top,bf1cb71,eco signoff,28.7,,3.8,0,0,14594,2213.4,,release run of release 1.1; ECO settled in round 2 at +5.9 ps as in R5b; port skew 35.2 ps; SIGNOFF PASS with --record (29) and --release (30); runs/release_r6.rst
 X1a-tile,rqu_tile,before 3fa7419,eco1 patch,,,,,0,19845,,,ECO 1 first patch on R6's tile: each new cell named like its net; sign-off's extraction left those 17 nets without parasitics; cells renamed; runs/eco1_x1.rst
-X1-tile,rqu_tile,15a7083,eco1 signoff,12.5,0.0,4.0,0,0,19845,2740.4,61.61,ECO 1 trial on R6's tile: 33 cells added and 0 moved; 195 of 19951 nets rerouted; detailed route 54.9 min on 4 threads; SIGNOFF PASS (27 passed); runs/eco1_x1.rst
-X1-top,rqu_top,15a7083,eco1 signoff,28.7,,3.8,0,0,14594,2213.4,,R6's top with its GDS merged with X1's tile; frozen 0 changes; SIGNOFF PASS (29 passed); every own check passes; runs/eco1_x1.rst
+X1-tile,rqu_tile,15a7083,eco1 signoff,12.5,0.0,4.0,0,0,19845,2740.4,61.61,ECO 1 trial on R6's tile: 33 cells added and 0 moved; 195 of 19951 nets rerouted; detailed route 54.9 min on 4 threads; SIGNOFF PASS with --record (27) and --release (28); runs/eco1_x1.rst
+X1-top,rqu_top,15a7083,eco1 signoff,28.7,,3.8,0,0,14594,2213.4,,R6's top with its GDS merged with X1's tile; frozen 0 changes; SIGNOFF PASS with --record (29) and --release (30); every own check passes; runs/eco1_x1.rst

@@ -40,7 +40,8 @@ MXFP8, 0x0 in MXFP4), made as a functional ECO on release 1.1 (below). It is
 build folder, has not been made. Its flow passed once on trial run X1, on a
 copy of R6's build: the tile ECO and both ECO configurations' sign-off gave
 SIGNOFF PASS for `rqu_tile_eco1` (27 passed) and `rqu_top_eco1` (29 passed)
-with every own check passing (`runs/eco1_x1.rst`).
+with `--record` and then with `--release` (28 and 30 passed), with every
+own check passing (`runs/eco1_x1.rst`).
 
 The tile's timing views of release 1.0 and of runs up to R3 were written
 without the extraction: `extract_parasitics` does not pass its result to
@@ -192,7 +193,7 @@ following table gives X1's figures beside release 1.1's.
 | Filler and decap cells given way | | 51 of 19,999 |
 | Tile cells, cell area | 19,812, 2,737.2 um2 | 19,845, 2,740.4 um2 |
 | Tile power over the workload | 13.83 mW | 13.85 mW |
-| Tile mutants, coverage | 30 of 30 (29 at release), 100/100% | 30 of 30, 100/100% |
+| Tile mutants, coverage | 30 of 30 (29 at release), 100/100% | 30 of 30 (29 at release), 100/100% |
 | Top setup / hold | +28.7 ps SS / +3.8 ps FF (`shift`) | +28.7 ps SS / +3.8 ps FF (`shift`) |
 | Top power over the workload | 134.27 mW | 134.41 mW |
 | Top IR drop | VDD 0.969%, VSS 1.603% | VDD 0.969%, VSS 1.603% |
@@ -236,8 +237,8 @@ lock,design,bench,coverage,mutants` at both levels of release 1.1, then
 `make eco1-tree` (the patched tree, with the patched model's tests) and
 `signoff run --only design,bench,coverage,mutants` of both ECO 1
 configurations from that tree's root, and the hand-off SDC comparison and
-the hand-off folder on their hand-written cases. It took about 24 min on
-this machine at commit 3fa7419. The installed `signoff`
+the hand-off folder on their hand-written cases. It took 24 min on this
+machine at commit 3fa7419 and 20.5 min at 8f55123. The installed `signoff`
 command is required: it is the project's sign-off, and only SIGNOFF PASS is
 signed off. OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, OpenROAD,
 Verilator and Icarus Verilog are required as well, and ImageMagick for the
@@ -348,16 +349,18 @@ changes.
 - Release 1.2 has no release run yet. X1 started from a copy of R6's build
   and ran the ECO stage in steps, with one repair round stopped and the
   tile's `--record` run twice (`runs/eco1_x1.rst`); one `make signoff` from
-  an empty build folder and `signoff run --release` on both ECO
-  configurations are still to be made.
+  an empty build folder, with `signoff run --release` on both ECO
+  configurations from that build, is still to be made.
+- CI takes 20.5 to 24 min, at or over its 20 min aim, with the function
+  checks of both ECO configurations added to release 1.1's.
 - The ECO's detailed route took 54.9 min on 4 threads for 99 open nets,
   because its first two passes visit every routing tile of the block.
 - The tile ECO's repair branch (`repair_timing`, legalization and route)
   has not run on a real miss: in X1 both modes met timing, and its only
   run was on a false shift miss, which was stopped.
 - In the patched tree the tile's mutants are drawn in another order, so
-  release 1.1's survivor 22 is number 21 there; X1 caught 30 of 30 at
-  record, and `--release` has not been run on the ECO configurations.
+  release 1.1's survivor 22 is number 21 there. X1 caught 30 of 30 at
+  record and 29 of 30 at release, where the design's own bench alone counts.
 
 ## RTL freeze
 
