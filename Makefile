@@ -5,7 +5,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all tile top handoff handoff-collect signoff signoff-base own-checks scan-check slvt-check ir-sum \
+.PHONY: all tile top handoff handoff-collect signoff own-checks scan-check slvt-check ir-sum \
         floorplan-check strap-tracks view-check scripts-test bench ci clean
 
 all: tile top handoff
@@ -13,7 +13,6 @@ all: tile top handoff
 include flow/rqu_tile/rules.mk
 include flow/rqu_top/rules.mk
 include scripts/handoff_sdc.mk
-include eco/eco1/rules.mk
 
 # Verification
 bench:
@@ -45,53 +44,30 @@ handoff-collect: handoff-sdc
 # Sign-off
 # =============================================================================
 
-# Both levels of release 1.1 are built to GDS with their hold ECO stages.
-# Beside the top's build, ECO 1 is made on the tile while the release 1.1
-# tile is signed off again on three jobs, to show that it was rebuilt
-# unchanged, and the patched tile is then signed off from the patched tree.
-# Once the top is built, its GDS is merged with the patched tile, the top is
-# signed off with the patched tile's views, every own check runs on the ECO
-# build and the hand-off folder is collected from it. The recipe runs its
-# sub-makes even under make -n. Each step prints its start and end, and the
-# target fails at the end if any of them failed.
+# Both levels are built to GDS with their ECO stages, then every level is
+# signed off, the project's own checks run and the hand-off folder is
+# collected with sign-off's parasitics. The tile is signed off beside the
+# top's build, on four of its own jobs. Each step prints its start and end,
+# and the target fails at the end if any of them failed.
 STEP = echo "signoff: $(1) $(2) $$(date -u +%FT%TZ)"
 
 signoff:
-	@$(call STEP,build,start); $(MAKE) --no-print-directory tile eco1-tree || exit 1; \
-	failed=0; mkdir -p build/signoff $(ECO1_SIGNOFF); \
-	( ( $(call STEP,rqu_tile,start); \
-	    signoff run signoff/rqu_tile.toml --record -j 3 --out build/signoff/rqu_tile \
-	      > build/signoff/rqu_tile.log 2>&1; status=$$?; $(call STEP,rqu_tile,end); exit $$status ) & \
-	  base_job=$$!; status=0; \
-	  $(call STEP,eco1-tile,start); \
-	  $(MAKE) --no-print-directory eco1-tile > $(ECO1_WORK)/tile.log 2>&1 || status=1; \
-	  $(call STEP,eco1-tile,end); wait $$base_job || status=1; \
-	  test -f $(ECO1_STAMPS)/tile.done || exit 1; \
-	  $(call STEP,rqu_tile_eco1,start); \
-	  $(MAKE) --no-print-directory eco1-signoff-tile > $(ECO1_SIGNOFF)/rqu_tile_eco1.log 2>&1 || status=1; \
-	  $(call STEP,rqu_tile_eco1,end); exit $$status ) & \
+	@$(call STEP,build,start); $(MAKE) --no-print-directory tile || exit 1; \
+	failed=0; mkdir -p build/signoff; \
+	$(call STEP,rqu_tile,start); \
+	( signoff run signoff/rqu_tile.toml --record -j 4 --out build/signoff/rqu_tile \
+	    > build/signoff/rqu_tile.log 2>&1; status=$$?; $(call STEP,rqu_tile,end); exit $$status ) & \
 	tile_job=$$!; \
 	$(MAKE) --no-print-directory top || { wait $$tile_job; exit 1; }; $(call STEP,build,end); \
-	wait $$tile_job || failed=1; \
-	cat build/signoff/rqu_tile.log $(ECO1_WORK)/tile.log $(ECO1_SIGNOFF)/rqu_tile_eco1.log; \
-	test -f $(ECO1_STAMPS)/tile.done || exit 1; \
-	$(call STEP,eco1-top,start); $(MAKE) --no-print-directory eco1-top || exit 1; \
-	$(call STEP,rqu_top_eco1,start); \
-	$(MAKE) --no-print-directory eco1-signoff-top || failed=1; \
-	$(call STEP,rqu_top_eco1,end); \
-	$(MAKE) --no-print-directory eco1-record; git --no-pager diff --stat runs/signoff.csv; \
-	$(call STEP,own-checks,start); \
-	$(MAKE) --no-print-directory -k eco1-own-checks || failed=1; \
+	wait $$tile_job || failed=1; cat build/signoff/rqu_tile.log; \
+	$(call STEP,rqu_top,start); \
+	signoff run signoff/rqu_top.toml --record -j 8 --out build/signoff/rqu_top || failed=1; \
+	$(call STEP,rqu_top,end); $(call STEP,own-checks,start); \
+	$(MAKE) --no-print-directory -k own-checks || failed=1; \
 	$(call STEP,own-checks,end); \
-	$(MAKE) --no-print-directory eco1-handoff RUN="$(RUN)" || failed=1; \
+	$(MAKE) --no-print-directory handoff RUN="$(RUN)" || failed=1; \
 	$(call STEP,handoff,end); \
 	exit $$failed
-
-# Release 1.1's sign-off, own checks and hand-off, on the same build
-signoff-base:
-	signoff run signoff/rqu_top.toml --record -j 8 --out build/signoff/rqu_top
-	$(MAKE) --no-print-directory -k own-checks
-	$(MAKE) --no-print-directory handoff RUN="$(RUN)"
 
 CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads 1
 

@@ -247,6 +247,10 @@ def encode_element(item, xp_shared_value, fmt):
             magnitude = ((binade - spec.emin) << spec.fraction) + rounded
         magnitude = min(magnitude, spec.max_code)
 
+    # A zero code carries no sign in any format
+    if magnitude == 0:
+        return 0
+
     if fmt == FMT_INT8:
         return (-magnitude) & 0xFF if item.sign else magnitude
     return (item.sign << (spec.width - 1)) | magnitude

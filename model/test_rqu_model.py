@@ -273,28 +273,55 @@ def test_all_zero_block():
     values = [0.0, -0.0, 0x00000001, 0x807FFFFF]
     codes, scale = convert(values, FMT_E4M3)
     assert scale == 0
-    assert codes[:4] == [0x00, 0x80, 0x00, 0x80]
+    assert codes[:4] == [0x00, 0x00, 0x00, 0x00]
     assert model.tile_xp_max(block_bits(values, 8), [SCALE_ONE] * 8) == 0x600
 
 
-@pytest.mark.parametrize("fmt, code", [
-    (FMT_E4M3, 0x80),
-    (FMT_E5M2, 0x80),
-    (FMT_INT8, 0x00),
-    (FMT_FP4,  0x8),
-])
-def test_negative_zero(fmt, code):
-    # Lanes: -0.0 x 1.0, +0.0 x -1.0, and a negative value that rounds to zero
-    codes, scale = convert([1.0, NEGATIVE_ZERO, POSITIVE_ZERO, -(2.0**-40)], fmt,
-                           scales=[SCALE_ONE, SCALE_ONE, 0xBF80, SCALE_ONE])
+@pytest.mark.parametrize("fmt", [FMT_E4M3, FMT_E5M2, FMT_INT8, FMT_FP4])
+def test_negative_zero(fmt):
+    # Lanes: -0.0 x 1.0, +0.0 x -1.0, a negative value that rounds to zero,
+    # 1.0 x -0.0 and a negative subnormal times a negative subnormal scale
+    codes, scale = convert([1.0, NEGATIVE_ZERO, POSITIVE_ZERO, -(2.0**-40), 1.0, 0x80000001], fmt,
+                           scales=[SCALE_ONE, SCALE_ONE, 0xBF80, SCALE_ONE, 0x8000, 0x8001])
     assert scale == 127 - model.FORMATS[fmt].emax
-    assert codes[1:4] == [code, code, code]
+    assert codes[1:6] == [0, 0, 0, 0, 0]
+
+
+@pytest.mark.parametrize("fmt, values, expected", [
+    (FMT_E4M3, [256.0, -(2.0**-10), -1.5 * 2.0**-10, -(2.0**-9)],    [0x78, 0x00, 0x81, 0x81]),
+    (FMT_E5M2, [57344.0, -(2.0**-17), -1.5 * 2.0**-17, -(2.0**-16)], [0x7B, 0x00, 0x81, 0x81]),
+    (FMT_INT8, [1.0, -(2.0**-7), -1.5 * 2.0**-7, -(2.0**-6)],        [0x40, 0x00, 0xFF, 0xFF]),
+    (FMT_FP4,  [4.0, -0.25, -0.375, -0.5],                           [0x6, 0x0, 0x9, 0x9]),
+])
+def test_sign_of_the_smallest_code(fmt, values, expected):
+    # Half the smallest code is a tie that rounds to zero and loses its sign,
+    # and a little more rounds to the smallest code and keeps it
+    codes, scale = convert(values, fmt)
+    assert scale == 127
+    assert codes[:4] == expected
+
+
+@pytest.mark.parametrize("fmt", [FMT_E4M3, FMT_E5M2, FMT_INT8, FMT_FP4])
+def test_zero_elements_are_unsigned(fmt):
+    # Blocks over 40 binades with zero and negative scales, so that many
+    # negative lanes round to zero
+    generator = random.Random(12 + fmt)
+    for _ in range(50):
+        values = [generator.choice([-1.0, 1.0]) * generator.uniform(1.0, 2.0) * 2.0**generator.randint(-32, 8)
+                  for _ in range(30)]
+        acc_bits = block_bits(values + [NEGATIVE_ZERO, 0x80000001])
+        scale_bits = [generator.choice([SCALE_ONE, 0xBF80, 0x8000, 0x8001]) for _ in range(32)]
+        codes, scale = model.convert_block(acc_bits, scale_bits, fmt)
+        for acc, factor, code in zip(acc_bits, scale_bits, codes):
+            value = model.decode_element(code, fmt, scale)
+            assert value != 0 or code == 0
+            assert value == 0 or (value < 0) == bool(acc >> 31 ^ factor >> 15)
 
 
 def test_fp32_subnormal_flush():
     codes, scale = convert([0x00000001, 0x807FFFFF, 1.0], FMT_E5M2)
     assert scale == 112
-    assert codes[:3] == [0x00, 0x80, 0x78]
+    assert codes[:3] == [0x00, 0x00, 0x78]
 
     # A subnormal BF16 scale flushes the lane too
     codes, scale = convert([1.0, 2.0], FMT_E4M3, scales=[0x0001, SCALE_ONE])

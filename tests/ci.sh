@@ -40,11 +40,6 @@ flow_lane() {
 # Function lane: four jobs
 # -----------------------------------------------------------------------------
 
-# Release 1.1 from the project root, with the lock. ECO 1 from its patched
-# tree, whose vectors the bench reads from that root: the tree script runs
-# the patched model's tests before it writes the vectors.
-ECO1_TREE=build/eco1/tree
-
 function_lane() {
   step model /usr/bin/python3 -m pytest -q -p no:cacheprovider model/
   step sequencer_wrap bash tests/unit/run.sh
@@ -53,11 +48,6 @@ function_lane() {
     --out build/signoff/ci_bench_tile
   step bench_top signoff run signoff/rqu_top.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci_bench_top
-  step eco1_tree make eco1-tree
-  step bench_tile_eco1 bash -c "cd $ECO1_TREE && signoff run signoff/rqu_tile_eco1.toml \
-    --only design,bench,coverage,mutants -j 4 --out build/signoff/ci_bench_tile_eco1"
-  step bench_top_eco1 bash -c "cd $ECO1_TREE && signoff run signoff/rqu_top_eco1.toml \
-    --only design,bench,coverage,mutants -j 4 --out build/signoff/ci_bench_top_eco1"
   step handoff_sdc env TESTS_OUT=build/ci/handoff_sdc bash tests/scripts/run.sh handoff_sdc handoff
 }
 
@@ -75,7 +65,7 @@ cat build/ci/*.status
 passed=$(grep -c '^PASS' build/ci/*.status | awk -F: '{ sum += $2 } END { print sum }')
 failed=$(grep -l '^FAIL' build/ci/*.status | wc -l)
 echo "ci: ${passed} passed, ${failed} failed"
-if ((failed > 0 || passed != 12)); then
+if ((failed > 0 || passed != 9)); then
   echo "failed steps: $(grep -h '^FAIL' build/ci/*.status | cut -d' ' -f2 | tr '\n' ' ')"
   exit 1
 fi

@@ -368,6 +368,90 @@ def lone_sticky_tile(fmt):
     return config, rows
 
 
+# Lanes of a signed zero row, by what each one holds
+ZERO_KINDS = ["negative_zero", "positive_zero", "subnormal"]
+SIGNED_ZERO_KINDS = ZERO_KINDS + ["underflow", "underflow", "tie", "above_tie", "above_tie", "normal"]
+
+
+def smallest_code_exponent(fmt):
+    # Exponent of the smallest nonzero code, relative to the shared exponent
+    spec = model.FORMATS[fmt]
+    return (0 if spec.emin is None else spec.emin) - spec.fraction
+
+
+def signed_zero_scales(rnd, count):
+    # Normal scales of either sign have a significand of 1.0, so that ties are
+    # exact. About one in five is a zero or subnormal scale, mostly negative.
+    specials = [0x8000, 0x8000, 0x0000, 0x8001, 0x807F, 0x0040]
+    return [rnd.choice(specials) if rnd.random() < 0.2 else bf16(rnd.getrandbits(1), rnd.randint(124, 130), 0)
+            for _ in range(count)]
+
+
+def signed_zero_lane(rnd, kind, scale, shared, fmt):
+    # A product is negative three times in four. Underflow lies below half the
+    # smallest code, a tie exactly on it, and above_tie just over it.
+    exponent = scale_exponent(scale)
+    sign = int(rnd.random() < 0.75) ^ (scale >> 15)
+    if kind == "negative_zero":
+        return NEG_ZERO
+    if kind == "positive_zero":
+        return POS_ZERO
+    if kind == "subnormal":
+        return rnd.choice([0x80000001, 0x807FFFFF, 0x80400000, 0x00000100])
+    if exponent is None:
+        return random_normal(rnd, 100, 150)
+
+    lowest = smallest_code_exponent(fmt)
+    fraction = rnd.getrandbits(23)
+    if kind == "underflow":
+        element = lowest - 2 - rnd.randint(0, 24)
+    elif kind == "tie":
+        element, fraction = lowest - 1, 0
+    elif kind == "above_tie":
+        element = lowest - 1
+        fraction = rnd.choice([1, rnd.randrange(1, SIGNIFICAND_LOW)]) << (24 - model.SIG_W)
+    else:
+        element = rnd.randint(lowest, model.FORMATS[fmt].emax - 1)
+    field = shared + element - exponent + 127
+    if not 1 <= field <= 254:
+        return NEG_ZERO
+    return fp32(sign, field, fraction)
+
+
+def signed_zero_block(rnd, scales, fmt, top):
+    # Lane top holds the block maximum at emax, so the shared exponent is
+    # known. Without it the block is all zero.
+    spec = model.FORMATS[fmt]
+    shared = rnd.randint(-20, 20)
+    block = []
+    for lane, scale in enumerate(scales):
+        if lane == top:
+            block.append(fp32(rnd.getrandbits(1), shared + spec.emax - scale_exponent(scale) + 127, 0))
+        else:
+            kinds = SIGNED_ZERO_KINDS if top is not None else ZERO_KINDS
+            block.append(signed_zero_lane(rnd, rnd.choice(kinds), scale, shared, fmt))
+    return block
+
+
+def signed_zero_top(scales, row):
+    # A normal-scale lane that moves with the row, or None for an all-zero
+    # block in one row of eight
+    normal = [lane for lane, scale in enumerate(scales) if scale_exponent(scale) is not None]
+    if row % 8 == 7 or not normal:
+        return None
+    return normal[row % len(normal)]
+
+
+def signed_zero_tile(rnd, fmt):
+    config = Config(signed_zero_scales(rnd, CHANNELS), fmt)
+    rows = []
+    for row in range(TILE_ROWS):
+        low, high = config.scales[:BLOCK], config.scales[BLOCK:]
+        rows.append(signed_zero_block(rnd, low, fmt, signed_zero_top(low, row))
+                    + signed_zero_block(rnd, high, fmt, signed_zero_top(high, row + 4)))
+    return config, rows
+
+
 def directed_rows(rnd, scales, fmt):
     recipes = [
         lambda part: zero_block(rnd),
@@ -714,8 +798,15 @@ def test_format(name, fmt, seed):
         test.program(index)
         test.tile(index, rows)
 
-    # Last, a tile that takes no random draw, with one sticky bit per lane
+    # Then a tile that takes no random draw, with one sticky bit per lane
     config, rows = lone_sticky_tile(fmt)
+    index = test.config(config)
+    test.program(index)
+    test.tile(index, rows)
+
+    # Last, a tile of negative zero accumulators and scales, and of negative
+    # products that round to zero
+    config, rows = signed_zero_tile(rnd, fmt)
     index = test.config(config)
     test.program(index)
     test.tile(index, rows)
@@ -993,6 +1084,14 @@ def tile_run():
         run.config(scales, fmt, fmt % 2 == 1)
         for rotation in range(len(LEADING)):
             run.row(lone_sticky_block(scales, fmt, rotation, rotation % LANES))
+
+    # Signed zeros in each format, with the block maximum alone or in another tile
+    for fmt in (model.FMT_E4M3, model.FMT_E5M2, model.FMT_INT8, model.FMT_FP4):
+        scales = signed_zero_scales(rnd, LANES)
+        run.config(scales, fmt, fmt % 2 == 0)
+        for index in range(8):
+            row = signed_zero_block(rnd, scales, fmt, signed_zero_top(scales, index))
+            run.row(row, ("alone", "above")[index % 2])
     return run
 
 
