@@ -11,7 +11,7 @@ create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 
 # scan_clk is added on both clock ports once the tree is built, so that
 # repair sees the shift paths with their hold checks, those from the ring
-# shadows to the active registers included. It waits for the tree because
+# domain's staged registers to the active registers included. It waits for the tree because
 # the tree builder stops (CTS-0114) on a net that carries two clocks.
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 if {$tree_built} {
@@ -22,7 +22,7 @@ if {$tree_built} {
   set_clock_groups -physically_exclusive -group {clk ring_clk} -group {scan_clk}
 
   # In test the top's two trees bring scan_clk to clk and ring_clk up to 60 ps
-  # apart. The window makes hold repair of the shadow-to-active paths allow
+  # apart. The window makes hold repair of the staged-to-active paths allow
   # for that skew, and paths within one port lose it again as reconvergence
   # pessimism.
   set_clock_latency -source -clock scan_clk -early -60 [get_ports ring_clk]
@@ -70,9 +70,10 @@ if {!$tree_built} {
 # Crossings
 # -----------------------------------------------------------------------------
 
-# The scale and format shadows are copied into the active registers without a
-# synchronizer. The commit protocol holds them stable from well before
-# cfg_load until after the copy, and one core period bounds the copy path.
+# The staged scales and format are copied into the active registers without
+# a synchronizer. Only a commit passing the tile's ring node loads them, and
+# no commit can pass between the return of the commit being applied and the
+# copy, even when a ring reset has lost it. One core period bounds the path.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The two clocks are asynchronous, so a hold check between them means nothing.

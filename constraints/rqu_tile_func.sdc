@@ -29,9 +29,10 @@ source [file join [file dirname [info script]] rqu_tile_common.sdc]
 # Crossings
 # -----------------------------------------------------------------------------
 
-# The scale and format shadows are copied into the active registers without a
-# synchronizer. The commit protocol holds them stable from well before
-# cfg_load until after the copy, and one core period bounds the copy path.
+# The staged scales and format are copied into the active registers without
+# a synchronizer. Only a commit passing the tile's ring node loads them, and
+# no commit can pass between the return of the commit being applied and the
+# copy, even when a ring reset has lost it. One core period bounds the path.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The two clocks are asynchronous, so a hold check between them means nothing.

@@ -19,8 +19,8 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 
 # Capture: every clock gate follows its enable and every scan flip-flop
-# takes D, so the paths from the ring-domain shadows to the core-domain
-# active registers are timed with scan_clk at both ends.
+# takes D, so the paths from the ring-domain staged registers to the
+# core-domain active registers are timed with scan_clk at both ends.
 set_case_analysis 0 [get_ports scan_en]
 
 # -----------------------------------------------------------------------------

@@ -36,7 +36,7 @@ plusargs  = ["+test=tile"]
 # -----------------------------------------------------------------------------
 
 [timing]
-max_delay_ns = 0.943               # shadow copy bound, one core period
+max_delay_ns = 0.943               # staged copy bound, one core period
 
 [[timing.port]]
 name   = "clk"
@@ -111,5 +111,5 @@ reason = "scan flip-flops replace the plain ones after the floorplan and are sti
 
 [[crossing]]
 scheme = "other"
-from   = ["u_ring.g_scale[*].value", "u_ring.format"]
-reason = "ring-domain shadows copied into the active registers on the clk edge that cfg_load enables; the commit protocol holds every shadow stable from before the commit returns until after the copy, and set_max_delay bounds the path to one core period"
+from   = ["u_ring.g_scale[*].staged", "u_ring.staged_format"]
+reason = "ring-domain staged registers, loaded only when a commit passes the tile and never reset, copied into the active registers two clk edges after cfg_load; no commit passes between the return of the commit being applied and the copy, and after a ring reset that loses it a new commit reaches the tile several ring_clk cycles after the copy has ended; set_max_delay bounds the path to one core period"

@@ -202,16 +202,16 @@ if { [llength [get_clocks -quiet scan_clk]] == 1 } {
   }
 }
 
-# Capture: ring-domain shadows into the core-domain active registers
+# Capture: ring-domain staged registers into the core-domain active registers
 if { $mode == "capture" } {
   foreach tile $tiles {
-    set shadows [get_pins -quiet [list $tile/u_ring/g_scale*.value*/CLK $tile/u_ring/format*/CLK]]
+    set staged [get_pins -quiet [list $tile/u_ring/g_scale*.staged*/CLK $tile/u_ring/staged_format*/CLK]]
     set active  [get_pins -quiet [list $tile/active_scale*/D $tile/active_format*/D]]
-    if { [llength $shadows] != 130 || [llength $active] != 130 } {
-      item shadow_hold_$tile 0 "[llength $shadows] shadow and [llength $active] active registers, 130 each expected"
+    if { [llength $staged] != 130 || [llength $active] != 130 } {
+      item staged_hold_$tile 0 "[llength $staged] staged and [llength $active] active registers, 130 each expected"
       continue
     }
-    check_paths "$tile, shadow to active hold" shadow_hold_$tile min fast "" -from $shadows -to $active
+    check_paths "$tile, staged to active hold" staged_hold_$tile min fast "" -from $staged -to $active
   }
 }
 

@@ -16,7 +16,7 @@ if { [info exists ::env(RQU_CTS_PROBE)] } {
   source $::env(RQU_CTS_PROBE)
 }
 # The HB delay cells fall under the platform's bar on weak cells. Hold
-# repair needs them, because the shadow-to-active paths of capture need
+# repair needs them, because the staged-to-active paths of capture need
 # more than 100 ps each and a plain buffer gives about 12.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper -max_buffer_percent 30
