@@ -71,9 +71,10 @@ if {!$tree_built} {
 # -----------------------------------------------------------------------------
 
 # The staged scales and format are copied into the active registers without
-# a synchronizer. Only a commit passing the tile's ring node loads them, and
-# no commit can pass between the return of the commit being applied and the
-# copy, even when a ring reset has lost it. One core period bounds the path.
+# a synchronizer. Only a write to COMMIT passing the tile's ring node loads
+# them, and none can pass between the return of the commit being applied and
+# the copy, even when a ring reset has lost it. One core period bounds the
+# path.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The two clocks are asynchronous, so a hold check between them means nothing.

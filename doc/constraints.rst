@@ -82,8 +82,8 @@ by ``clk`` and ``scan_clk`` and every ring register by ``ring_clk`` and
 ``scan_clk``. At the tile it is added on both clock ports. The muxes pass one
 group or the other, so ``{clk ring_clk}`` and ``{scan_clk}`` are exclusive
 groups (logically exclusive at the top, physically exclusive at the tile's
-shared ports). The paths from the tile's ring shadows to its active registers
-then carry a hold check on ``scan_clk``, which ``func`` removes between the
+shared ports). The paths from the tile's staged registers to its active
+registers then carry a hold check on ``scan_clk``, which ``func`` removes between the
 asynchronous clocks.
 
 ``scan_clk`` waits for the tree because the tree builder stops with CTS-0114
@@ -115,7 +115,7 @@ tile within 60 ps of each other, that is, each tree within 30 ps of a common
 insertion target at the tile pins. The 30 ps are what sign-off allows port
 registers around their mean on ASAP7. The tile's flow constraints give ``scan_clk`` a
 source latency window of -60 to +60 ps at ``ring_clk``. Hold repair of the
-paths from the ring shadows to the active registers then allows for the skew,
+paths from the staged registers to the active registers then allows for the skew,
 while paths within one port lose the window as reconvergence pessimism. The
 window is in the flow constraints only, because sign-off takes source
 latency only on a clock. The top's flat capture hold check confirms the
@@ -290,7 +290,7 @@ clock, for three reasons.
 
 * A level reaches its synchronizer's first stage within one edge of the
   receiving clock, as it would with no wire.
-* A held word (target tile, late flag, format, scale shadows) settles at its
+* A held word (target tile, late flag, staged format and scales) settles at its
   capture register before its synchronized qualifier, which takes at least one
   more period of the receiving clock.
 * No bound is tighter than an ordinary core path, so it costs the flow
@@ -301,21 +301,31 @@ The crossings are listed in the following table.
 =====  =======================================================  ===============================  ============
 Level  From                                                     To                               Scheme
 =====  =======================================================  ===============================  ============
-tile   ``u_ring.g_scale[*].value``, ``u_ring.format``           active scale and format          other
+tile   ``u_ring.g_scale[*].staged``, ``u_ring.staged_format``   active scale and format          other
 top    ``u_ring_top.commit_pending``, ``commit_returned``,      two-flop synchronizers           synchroniser
        ``cancel_ack`` (``ring_clk``)
 top    ``u_commit_sync.commit_applied``, ``cancel_request``     two-flop synchronizers           synchroniser
        (``clk``)
 top    ``u_ring_top.commit_tile``                               ``u_commit_sync.commit_tile``    qualified
 top    ``u_commit_sync.commit_late``                            ``u_ring_top.late``              qualified
-top    ``u_ring_top.shadow_format``                             ``u_drain_port.active_format``   qualified
+top    ``u_ring_top.staged_format``                             ``u_drain_port.active_format``   qualified
 top    ports ``rst_n``, ``ring_rst_n``                          reset synchronizers              reset
 =====  =======================================================  ===============================  ============
 
-The tile's shadow copy is listed as ``other``, because its qualifier
-``cfg_load`` comes from a port of the tile. The top derives ``cfg_load`` from
-the synchronized return of the commit, and the commit protocol holds the
-shadows stable from before the commit returns until after the copy.
+The tile's copy is listed as ``other``, because its qualifier ``cfg_load``
+comes from a port of the tile. The top derives ``cfg_load`` from the
+synchronized return of the commit. The staged registers have no reset and
+are loaded only when a write to COMMIT passes a tile's ring node, or a commit
+enters the top, so they are stable from before the commit returns until after the
+copy. No other commit can enter while one is pending. A ring reset that
+loses a returned commit clears the shadows but not the staged registers. The
+core domain can still apply that commit up to the third ``clk`` edge after
+edge 3 of the ring reset, and the tiles copy two edges later. With the shortest ring
+reset, a new commit loads the top's staged format no earlier than five
+``ring_clk`` cycles after that edge 3, and tile k's staged registers no
+earlier than 7 + k cycles after it. The copy is therefore over long before,
+as long as ``clk`` runs through the ring reset and is faster than
+``ring_clk``.
 
 The longest bound (``max_delay_ns``) is held to 0.943 ns in both sign-off
 configurations.

@@ -112,4 +112,4 @@ reason = "scan flip-flops replace the plain ones after the floorplan and are sti
 [[crossing]]
 scheme = "other"
 from   = ["u_ring.g_scale[*].staged", "u_ring.staged_format"]
-reason = "ring-domain staged registers, loaded only when a commit passes the tile and never reset, copied into the active registers two clk edges after cfg_load; no commit passes between the return of the commit being applied and the copy, and after a ring reset that loses it a new commit reaches the tile several ring_clk cycles after the copy has ended; set_max_delay bounds the path to one core period"
+reason = "ring-domain staged registers, loaded only when a write to COMMIT passes the tile and never reset, copied into the active registers two clk edges after cfg_load; none passes between the return of the commit being applied and the copy, and after a ring reset that loses it the next reaches a tile at least seven ring_clk cycles after edge 3 of the reset, the copy at most five clk cycles after it; set_max_delay bounds the path to one core period"

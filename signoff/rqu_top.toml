@@ -147,4 +147,4 @@ reason = "late flag, held by the core side while the applied level is high, capt
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_top.staged_format"]
-reason = "staged format, loaded only as a commit enters and never reset, copied by cfg_load, which the core side raises only after the synchronized returned level; no commit enters while one is pending, and after a ring reset that loses it a new commit enters several ring_clk cycles after the last cfg_load it allows"
+reason = "staged format, loaded only as a commit enters and never reset, copied by cfg_load, which the core side raises only after the synchronized returned level; no commit enters while one is pending, and after a ring reset that loses it the next commit is staged at least five ring_clk cycles after edge 3 of the reset, the last cfg_load at most three clk cycles after it"
