@@ -54,6 +54,10 @@ chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. Chains 0 to 31
 belong to the tiles (tile t owns chains 4t to 4t+3) and chains 32 to 35 to the
 top. Chain order and length are given by the scan report of each build.
 
+``ring_clk`` may be slower than 4.0 ns, at any phase to ``clk``, but never
+faster than ``clk``. The times that section 6.4 gives in nanoseconds then
+scale with its period.
+
 3. Resets
 =========
 
@@ -143,8 +147,9 @@ keep ``drn_valid`` at 1 in every cycle, so a tile enters in 64 cycles.
 4.2 Credit withholding
 ----------------------
 
-While a commit for tile T is pending (noted by the top and not yet returned,
-section 6.4), the unit withholds the credit that would allow row 0 of tile T.
+While a commit for tile T is pending (noted by the core domain and not yet
+returned, section 6.4), the unit withholds the credit that would allow row 0
+of tile T.
 Credits are granted in row order, so this credit is the next one to be
 granted once every row up to row 63 of tile T-1 has been credited. The
 withheld credit and any later ones are granted after the commit has
@@ -212,7 +217,9 @@ tiles 0 to 7 (nodes 1 to 8). It then returns through the top to
 field of each packet it forwards, modulo 32, and acts on a packet whose hop
 field is zero on arrival and whose error bit is 0. A packet sent with hop h
 is acted on by node h, and a packet with hop 9 or more is acted on by no
-node. A packet returns with its hop field reduced by 9, modulo 32.
+node. A packet returns with its hop field reduced by 9, modulo 32. A packet
+that is not a commit is on ``ring_out`` 19 ``ring_clk`` cycles after it is on
+``ring_in``.
 
 A broadcast write is acted on by every node that has the register, whatever
 its hop field. A broadcast read is treated as a plain read.
@@ -253,9 +260,11 @@ After power-up the active scales and format are undefined until the first
 commit has been applied, so the host must commit a configuration before the
 first row is drained. Neither reset changes the active registers.
 
-The shadow registers do not take effect when written. They are copied into
-the active registers, which the datapath reads, when a commit is applied.
-The active registers are not visible on the ring.
+The shadow registers do not take effect when written. As a commit passes
+each node, the node copies its shadows into staged registers, and the core
+domain copies the staged registers into the active registers, which the
+datapath reads, when it applies the commit. The staged and active registers
+are not visible on the ring, and neither reset changes them.
 
 6.4 Commit
 ----------
@@ -264,9 +273,9 @@ A commit is a write to the top node's COMMIT register (hop 0, broadcast 0).
 Its data field names the accumulator tile T at which the new configuration
 starts. The sequence is as follows.
 
-1. The top notes the commit as the packet enters the ring, and forwards it
-   through every tile. Every write sent before the commit is therefore applied
-   in every tile before the commit returns.
+1. The top node takes the commit in the cycle after it is on ``ring_in``, and
+   forwards it through every tile. Every write sent before the commit is
+   therefore applied in every tile before the commit returns.
 2. When the packet returns to the top, it is parked there and the commit is
    passed to the core domain.
 3. The core domain applies the commit at the first tile boundary at which the
@@ -283,17 +292,22 @@ that is noted before that credit is granted is always applied at tile T. The
 drain then pauses at the boundary until the commit returns, which costs
 cycles but never a wrong row.
 
-A commit is late if row 0 of tile T entered before the commit returned, or if
-T lies more than 32,767 tiles behind the count (the signed difference is
-negative). A late commit is applied at the next tile boundary after it
-returns and is released with the error flag set. The host must name a tile
-that is at most 32,767 tiles ahead of the current count.
+A commit is late if row 0 of tile T was accepted before the commit returned,
+or if the signed 16-bit difference T minus the tile count is negative. A late
+commit is applied at the next tile boundary after it returns and is released
+with the error flag set. The host must name a tile that is at most 32,767
+tiles ahead of the current count.
 
-The commit with its target tile travels to the core domain through a
-synchronized handshake, so the ring trip and the handshake take about 90 ns
-between the commit entering at ``ring_in`` and its application. A host that
-needs a commit applied at tile T without a pause sends it at least 100 ns
-before the drain reaches row 0 of tile T.
+The commit and its target tile reach the core domain through a synchronized
+handshake, and both of its moments below are counted from the start of the
+cycle in which the commit is on ``ring_in``. The core domain notes the commit
+at most 3 ``ring_clk`` cycles and 4 ``clk`` cycles after that start, and
+withholds the credit for row 0 of tile T if that credit has not been granted
+by then. The commit returns to the core domain 20 ``ring_clk`` cycles and 2
+to 3 ``clk`` cycles after that start (about 83 ns). From then on the withheld
+credit is granted and the commit can be applied. A host that needs a commit
+applied at tile T without a pause sends it at least 100 ns before the drain
+reaches row 0 of tile T.
 
 6.5 Requests that meet
 ----------------------
@@ -305,10 +319,11 @@ following table.
 =============================================  ==========================================================
 Case                                           Outcome
 =============================================  ==========================================================
-Any packet entering while a commit is pending  Not acted on by any node. Leaves ``ring_out`` with the
+Packet on ``ring_in`` behind a pending commit  Not acted on by any node. Leaves ``ring_out`` with the
                                                error bit set, ahead of the commit if the commit is parked
-Write and commit to the same shadow register   The write is acted on only if it entered before the commit
-Read during a commit                           As any packet entering while a commit is pending
+Write and commit to the same shadow register   The write is acted on only if it is on ``ring_in`` before
+                                               the commit
+Read during a commit                           As a packet on ``ring_in`` behind a pending commit
 Commit while the core domain is in reset       Not applied. Released with the error bit set
 Core reset with a commit pending               Not applied. Released with the error bit set
 Ring reset with a commit pending               Cancelled. Lost with the other packets on the ring
@@ -317,17 +332,23 @@ Two packets leaving in one cycle               The packet on the return path lea
                                                commit leaves in the next free cycle
 =============================================  ==========================================================
 
-A commit stays pending from the cycle in which it enters until the cycle in
-which it leaves on ``ring_out``. A packet that enters in that last cycle is
-not marked.
+Packets on ``ring_in`` after the commit, up to two cycles before the commit is
+on ``ring_out``, are marked with the error bit. A packet on ``ring_in`` in the
+cycle before the commit leaves, or later, is not marked and is acted on.
 
-The handshake between the domains takes a few cycles of each clock, so three
+The handshake between the domains takes a few cycles of each clock, so four
 cases near a reset are decided by the synchronizers and are not exact:
 
-* A commit that enters within three ``ring_clk`` cycles after a core reset
-  ends is treated as a commit during the reset.
+* A commit on ``ring_in`` within three ``ring_clk`` cycles after edge 3 of the
+  core's release (section 3.2) may be treated as a commit during the reset.
+  A later one is a normal commit.
 * A ring reset within a few ``clk`` cycles after a commit was applied cannot
   undo it. The commit is either applied in full or not at all.
+* A commit that has returned to the core domain can still be applied up to
+  the third ``clk`` edge after edge 3 of a ring reset (section 3.1), because
+  the core domain learns of the cancel through a two-flop synchronizer. It is
+  then applied in full, with the configuration that it committed, and lost
+  with the other packets, so the host cannot tell whether it was applied.
 * A core reset after a commit was applied and before it was released gives
   either the late flag of the application or the error bit of a cancel.
 
@@ -341,7 +362,7 @@ returns 0.
 
 The unit sets the error bit of a packet in three cases: a commit applied
 after its tile (late), a commit not applied because of a core reset, and a
-packet that entered while a commit was pending.
+packet on ``ring_in`` behind a pending commit (section 6.5).
 
 6.7 Outputs between packets
 ---------------------------
@@ -370,7 +391,7 @@ Port                   Dir    Width   Clock      Description
 ``scan_out``           out    4       scan_clk   Chain outputs
 ``drn_valid``          in     1       clk        Row valid, stage 2
 ``drn_data``           in     256     clk        The tile's eight accumulators, lane k at bits 32k+31 to 32k
-``cfg_load``           in     1       clk        Apply the shadows, with a row or alone
+``cfg_load``           in     1       clk        Apply the staged registers, with a row or alone
 ``xp_max_valid``       out    1       clk        Stage 5
 ``xp_max``             out    12      clk        Tile maximum: bits 9:0 exponent (signed), bit 10 zero, bit 11 NaN
 ``xp_shared_valid``    in     1       clk        Stage 7

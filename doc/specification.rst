@@ -84,19 +84,34 @@ two scales into the write port register at its north end.
 
 Per-channel BF16 scales and the 2-bit format live in ring-domain shadow
 registers, written over the register ring. A commit on the ring names the
-accumulator tile at which the new configuration starts. The top applies it
-by ``cfg_load``, which travels with row 0 of that tile or alone at the tile
-boundary when no row is entering. Each tile copies its shadows into its
-active scale and format registers on the edge at which ``cfg_load`` enters
-stage 3. The scales are read only by the logic between stages 3 and 4, and
+accumulator tile at which the new configuration starts. As the commit passes
+each ring node, the node copies its shadows into staged registers (the top
+its format, as the commit enters). The core domain applies the commit by
+``cfg_load``, which travels with row 0 of that tile or alone at the tile
+boundary when no row is entering. Each tile copies its staged registers into
+its active scale and format registers on the edge at which ``cfg_load``
+enters stage 3. The scales are read only by the logic between stages 3 and 4, and
 the format travels with the row from stage 3 on, so every row is converted
 with exactly one configuration and a commit needs no bubble. The top keeps
-its own active format, loaded when it issues ``cfg_load``, and carries it with
-each row through its stages.
+its own active format, loaded from its staged format when it issues
+``cfg_load``, and carries it with each row through its stages.
 
-The shadows are stable while they are copied because the host sends nothing
-after a commit until it returns, and the top refuses any packet that enters
-while a commit is pending (interface document, section 6.5).
+The staged registers cross into the core domain without a synchronizer. They
+have no reset and change only when a write to COMMIT passes the node. Every
+commit stages every node before it returns, and no commit can enter while
+one is pending, so they are stable from before the commit returns until the
+tiles have copied them. A ring reset clears the shadows but not the staged
+registers. The core domain learns of its cancel through a synchronizer, so
+it can still apply a returned commit up to the third ``clk`` edge after edge
+3 of the ring reset, and the tiles copy two edges later. A new commit stages
+the top no earlier than five ``ring_clk`` cycles after that edge 3, and
+tile k no earlier than 7 + k cycles, so the copy is whole as long as ``clk``
+runs through the ring reset and is faster than ``ring_clk``.
+
+A core reset does not stop an application either. The tiles' load marker
+(``stage2_load``) has no reset, so a core reset that acts one edge after the
+top applied a commit still lets every tile copy it. ``cfg_load`` is 0
+throughout a reset, which clears the marker.
 
 3.3 Drain sequencing
 --------------------
@@ -301,14 +316,15 @@ element bits carry no information.
 The ring runs from ``ring_in`` through the top node, then through tiles 0 to
 7 in order, and back through the top to ``ring_out``. Each tile registers the
 ring at its input and at its output, and the top has one register at
-``ring_in``, one after its node, one on the return path and the parking
-register, so a packet passes 19 registers, about 76 ns at 4 ns. The packet
-format, the register map and the commit protocol are specified in the
-interface document, section 6.
+``ring_in``, one after its node and one on the return path. A packet that is
+not a commit therefore passes 19 registers, about 76 ns at 4 ns. Only a commit
+passes the top's parking register as well, where it waits for the core
+domain. The packet format, the register map and the commit protocol are
+specified in the interface document, section 6.
 
 The commit crosses into the core domain by a four-phase handshake. The ring
-side raises a pending level with the target tile when the commit enters, and
-a returned level when it comes back. The core side synchronizes both, applies
+side raises a pending level with the target tile three ``ring_clk`` cycles
+after the commit is on ``ring_in``, and a returned level when it comes back. The core side synchronizes both, applies
 the commit and raises an applied level, which the ring side synchronizes
 before it releases the packet. A ring reset drops the pending level, which the
 core domain reads as a cancel. A core reset raises a cancel request, held
@@ -662,8 +678,8 @@ Every register group has a clock gate behind a wrapper, and the gate's test
 enable is ``scan_en``, so every register shifts in the ``shift`` mode.
 
 In a capture cycle (``test_mode`` 1, ``scan_en`` 0) ``scan_clk`` drives both
-trees, and the paths from the ring-domain shadows to the core-domain active
-registers of each tile are timed with the same clock at both ends. Their hold
+trees, and the paths from the ring-domain staged registers to the core-domain
+active registers of each tile are timed with the same clock at both ends. Their hold
 depends on the skew between the tile's ``clk`` and ``ring_clk`` pins, which the
 top's two trees set. This skew is bounded in test, the bound enters the
 tile's hold repair, and a flat capture hold check at the top confirms it.
