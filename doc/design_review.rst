@@ -143,3 +143,42 @@ E5     medium    Copying the resynthesised cones of the sixteen sign   D7' = D7 
                                                                                                                                   proved, 33 cells added, 195 of 19,951
                                                                                                                                   nets rerouted
 =====  ========  ====================================================  =========================================================  ======================================  ========
+
+5. Whole Commits Under Resets
+=============================
+
+The staged registers and the load marker without reset of release 1.3
+(specification, section 3.2) were reviewed the same way, with the two
+failing cases that the change mends. The findings are listed in the
+following table.
+
+=====  ========  ====================================================  =========================================================  ======================================  ========
+No.    Severity  Failing case                                          Fix                                                        Covered by                              Status
+=====  ========  ====================================================  =========================================================  ======================================  ========
+C1     high      A ring reset alone that acts from about two clk       Each ring node copies its shadows into staged registers    Bench ``ring_reset``: sweep of 140      closed
+                 cycles before a commit's application to two after     as the commit passes it, and the core domain copies the    points, 29 failing on the unmended
+                 it lets the core domain copy the cleared              staged registers, which no reset changes                   RTL (f530c78), none on the mended one
+                 shadows: every later row has scale 0x0000 and
+                 elements 0x00
+C2     high      A core reset acting one clk edge after the            The tiles' load marker ``stage2_load`` has no reset        Bench ``core_reset``: sweep of 140      closed
+                 application clears the tiles' load marker after the                                                              points, 9 failing on the unmended RTL,
+                 top took the new format and raised the applied                                                                   none on the mended one
+                 level: rows mix B's shared scale with A's elements
+C3     high      The tile's own bench sent a read of COMMIT, so the    The tile bench forwards a write to COMMIT before           CI ``bench_tile`` (coverage and         closed
+                 tile's staged registers never loaded and every        ``cfg_load``, and checks that a read, a broadcast write    mutants with the tile bench): 50 of
+                 active copy took zeros                                and an error-marked write of COMMIT stage nothing          50 mutants caught
+C4     medium    A returned commit can still be applied after a ring   Interface 6.5 lists the window: up to the third clk edge   Interface, section 6.5; bench           closed
+                 reset has cancelled it, which interface 3.1 alone     after edge 3 of the ring reset, applied in full            ``ring_reset`` accepts either whole
+                 does not allow                                                                                                   configuration
+C5     low       Any write to COMMIT passing a tile stages it, not     The waivers, SDC comments and documents say "a write to    ``crossings`` of both levels            closed
+                 only a commit, so "only a commit loads them" is       COMMIT"; every commit stages every node before it
+                 untrue                                                returns, so no port shows it
+C6     low       Nine clock gates of a tile share one enable           One gate for the 130 staged registers of a tile            Tile synthesis of release 1.3           closed
+=====  ========  ====================================================  =========================================================  ======================================  ========
+
+The window of C4 is bounded by counting register stages: the last
+application is at the third clk edge after edge 3 of the ring reset and the
+tiles copy at the fifth, while a new commit stages the top no earlier than
+five ring_clk cycles and tile 0 no earlier than seven after that edge 3,
+with the shortest ring reset allowed. The margin holds while clk runs
+through the ring reset and is faster than ring_clk.

@@ -795,10 +795,13 @@ the sum against the limit.
 11. RTL Freeze
 ==============
 
-The RTL is frozen at commit 7cb3498, which holds ``SIG_W`` 20 and the last
-change of the lockstep assertion in ``rqu_top``. Both levels were routed and
-signed off from that RTL. A later RTL change needs a reason from a report, a
-review or a failing test, and is listed with it in the run records.
+The RTL was frozen at commit 7cb3498, which holds ``SIG_W`` 20 and the last
+change of the lockstep assertion in ``rqu_top``. A later RTL change needs a
+reason from a report, a review or a failing test, and is listed with it in
+the run records. Release 1.3 has two: the unsigned zero elements of section
+5.8 (commit f530c78), and the staged registers and the load marker without
+reset of section 3.2 (commits 7dca15a and 82dd62a), whose failing tests are
+the reset sweeps of the ``core_reset`` and ``ring_reset`` runs.
 
 The tile is signed off in place, by the top-level testbench with
 ``instance`` set to ``dut.u_tile0``. A second testbench, ``tb/rqu_tile_tb.sv``,
@@ -810,95 +813,33 @@ port.
 12. Functional ECO 1: Unsigned Zero Elements
 ============================================
 
-Release 1.2 writes every element whose code C is 0 with sign 0 (section 5.8).
-It is made as an ECO on release 1.1. The RTL, testbench, constraints and
-flow scripts of release 1.1 are kept as they are, so that ``make`` rebuilds
-its databases, and the change is applied by ``eco/eco1/``.
+Release 1.2 made the unsigned zero elements of section 5.8 as an ECO on the
+routed databases of release 1.1, with release 1.1's RTL, testbench,
+constraints and flow scripts kept as they were. Release 1.3 carries the
+change in its RTL, model and vectors and is laid out from them, so the ECO's
+files are no longer built or run by ``make`` or CI. They stay in
+``eco/eco1/``, and run at commit 2b67219 as that commit's ``make signoff``
+describes.
 
-12.1 Patch and patched tree
----------------------------
+=============================  ==============================================================
+File                           Content
+=============================  ==============================================================
+``eco1.patch``                 Encoder term, model rule and tests, vector rows
+``tree.sh``                    Patched copy of the project tree under ``build/eco1/tree``
+``tile_patch.tcl``             33 cells at the D inputs of a tile's sixteen sign registers,
+                               start cells locked, only the changed nets routed again
+``tile_repair.tcl``            Repair rounds of both modes on sign-off's extraction
+``eco_steps.tcl``              Steps shared by the patch and the repair rounds
+``rules.mk``                   Build rules of the ECO stages and their sign-off
+``signoff/*.toml``             Sign-off configurations with ``[frozen]`` and the ECO's goals
+=============================  ==============================================================
 
-``eco/eco1/eco1.patch`` holds the term in the lane encoder, the model's rule
-with its unit tests and the vector generator's rows of negative zero
-accumulators, negative zero scales and negative results that round to zero
-in every format. ``make eco1-tree`` copies the project's files to
-``build/eco1/tree``, applies the patch, runs the model's unit tests and
-regenerates ``tests/cases`` there. The testbench reads its vectors from the
-folder in which sign-off starts, so both ECO configurations are signed off
-from that tree's root. The tree's ``build`` folder links the builds of both
-levels, so a database has the same path from either root.
-
-12.2 Tile
----------
-
-The sign is bit 7 of each lane's byte in MXFP8 and bit 3 in MXFP4, and bit 3
-is a code bit in the other formats, so sixteen ``el_data`` registers of a
-tile change. The patch is made at their D inputs on the routed release 1.1
-tile (``eco/eco1/tile_patch.tcl``):
+The patch gates the sign bits as
 
 ::
 
    D7' = D7 AND OR(D6 .. D0)
    D3' = D3 AND (NOT fp4 OR OR(D2 .. D0))
 
-where fp4 is format 3 of ``stage8_format``. This holds in every format,
-because an INT8 element with C != 0 has a nonzero low seven bits and an FP4
-element has D7 = 0. The cells are listed in the following table.
-
-=================  =====================  =====  ======================================
-Cell               Function               Count  Placed beside
-=================  =====================  =====  ======================================
-OR4x1              OR of D6 to D3         8      the lane's bit 6 to 3 registers
-OR3x1              OR of D2 to D0         8      the lane's bit 2 to 0 registers
-OA21x2             D7 and D3 gates        16     their register
-NAND2x1            NOT fp4                1      the bit 3 registers
-=================  =====================  =====  ======================================
-
-The filler and decap cells are taken out and every start cell is locked
-while the 33 cells are legalized, one site clear on each side. The filler
-placer then fills the gaps again, naming each cell by its row and site, so
-a gap that no new cell took gets back the cells that it had. Only the nets
-whose pins changed lose their wires. Where the router stops on a pin without
-access (DRT-1231), the wires of that pin's net are removed as well and the
-route runs again, never the whole block. Each mode is then timed at SS and
-FF on sign-off's extraction of the patched layout and repaired where it
-fails (``eco/eco1/tile_repair.tcl``). The final report, GDS and views follow,
-the views one corner a session. The pins, outline, clock tree and placed
-start cells do not change.
-
-The worst path into the sixteen registers had 407 ps of setup slack at SS
-in release 1.1, against the 30 to 40 ps that the two gate levels add, and
-hold only gains. On trial run X1 it had 307 ps after the patch, and hold at
-these registers rose from 27 to 36 ps at FF.
-
-12.3 Top
---------
-
-The release 1.1 top database is kept. Only its GDS is merged again, with the
-patched tile's layout and abstract (``build/rqu_top/flow/results/asap7/rqu_top/eco1``),
-and the top is signed off with the patched tile's views, netlist,
-parasitics and GDS. The tile's pins and clock arcs are unchanged, so the
-top's timing reads the same as in release 1.1.
-
-12.4 Sign-off
--------------
-
-``signoff/rqu_tile_eco1.toml`` and ``signoff/rqu_top_eco1.toml`` include
-their level's locked limits, so the limits are those of release 1.1. The
-tile's ``files.synth`` is the synthesis of the patched RTL with the tile's
-own settings, so that ``equiv`` proves the hand patch. The frozen items and
-goals are given in the following table.
-
-=====  =============================================  ==========================================  ================================
-Level  Start                                          Kept                                        Goals
-=====  =============================================  ==========================================  ================================
-tile   release 1.1 tile database after its hold ECO   ports, pins, pin order, outline, clock      no start cell moved, at most 399
-                                                      tree, placement                             nets rerouted (2% of 19,951)
-top    release 1.1 top's final netlist                ports, netlist, clock tree                  die at most 65,000 um2
-=====  =============================================  ==========================================  ================================
-
-The top starts from the netlist because its database is the final one, and
-a start equal to the final database cannot be compared. Cells added,
-removed and resized are reported. Every own check runs on the ECO build
-(``make eco1-own-checks``), the four-state reset simulation from the
-patched tree.
+which the RTL of release 1.3 writes in the lane encoder. Trial run X1 of the
+ECO is recorded in ``runs/eco1_x1.rst``.
