@@ -72,11 +72,21 @@ TILE_UPSTREAM_final     := route
 TILE_UPSTREAM_views     := eco
 TILE_UPSTREAM_eco       := final
 
-TILE_SETTINGS := $(TILE_DONT_USE) | $(TILE_SYNTH_DONT_USE) | $(TILE_SDC)
+# Settings of the hold ECO. Its rounds repeat on sign-off's extraction of the
+# round before until hold meets the settling margin with no slew or
+# capacitance miss. Each miss gets a driver of twice the drive: in release
+# run R7 the routed tile had 14 slew misses up to 0.337 ns at SS on the
+# scan_en tree, where R6 had none.
+TILE_ECO_ARGS       := ECO_HOLD_MARGIN=4 ECO_KEEP_PLACED=0 ECO_UPSIZE_MISSES=1
+TILE_ECO_ROUNDS     := 1 2 3
+TILE_ECO_SETTLED_PS := 3
+
+TILE_SETTINGS     := $(TILE_DONT_USE) | $(TILE_SYNTH_DONT_USE) | $(TILE_SDC)
+TILE_SETTINGS_eco := $(TILE_ECO_ARGS) $(TILE_ECO_ROUNDS) $(TILE_ECO_SETTLED_PS)
 
 $(TILE_STAMPS)/%.key: TILE_FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(TILE_INPUTS_$*); echo '$(TILE_SETTINGS)'; \
+	@{ sha256sum $(TILE_INPUTS_$*); echo '$(TILE_SETTINGS) | $(TILE_SETTINGS_$*)'; \
 	   awk 'BEGIN { on = 1 } /^# [A-Z][a-z]+$$/ { on = index(" $(TILE_SECTIONS_$*) ", " " $$2 " ") > 0 } on' \
 	     flow/rqu_tile/config.mk; \
 	   $(if $(TILE_UPSTREAM_$*),cat $(TILE_STAMPS)/$(TILE_UPSTREAM_$*).key;) } | sha256sum > $@.new
@@ -139,17 +149,31 @@ $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/final.key $(TILE_STAMPS)/route.done
 	touch $@
 
 # Hold ECO on the routed tile, timed with sign-off's own parasitics of the
-# routed database. The views, netlist and GDS are all taken from its result.
+# routed database, in rounds as set above. The views, netlist and GDS are all
+# taken from its result.
+TILE_ECO_ROUND = $(TILE_WORK)/eco_round$(1)
+
 $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.key $(TILE_STAMPS)/final.done
-	signoff run signoff/rqu_tile.toml --only parasitics -D tile_result=$(TILE_RESULTS) \
-	  --out $(TILE_WORK)/eco_parasitics
 	@mkdir -p $(TILE_ECO_RESULTS)
+	rm -f $(TILE_ECO_RESULTS)/6_eco_settled
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_eco_in.odb
 	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_eco_in.sdc
-	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FLOW_VARIANT=eco run \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold \
-	  ECO_SPEF_SLOW=$(CURDIR)/$(TILE_WORK)/eco_parasitics/parasitics/SS.spef \
-	  ECO_SPEF_FAST=$(CURDIR)/$(TILE_WORK)/eco_parasitics/parasitics/FF.spef ECO_HOLD_MARGIN=4 ECO_KEEP_PLACED=0
+	@set -e; for round in $(TILE_ECO_ROUNDS); do \
+	  folder=$(call TILE_ECO_ROUND,$$round); rm -rf $$folder; mkdir -p $$folder; \
+	  cp $(TILE_ECO_RESULTS)/6_eco_in.odb $$folder/6_final.odb; \
+	  ln -s $(CURDIR)/$(TILE_RESULTS)/6_final.gds $$folder/6_final.gds; \
+	  echo "rqu_tile: ECO round $$round"; \
+	  signoff run signoff/rqu_tile.toml --only parasitics -D tile_result=$$folder \
+	    --out $$folder/parasitics_run; \
+	  if [ $$round = 1 ]; then settled=; else settled=ECO_SETTLED_PS=$(TILE_ECO_SETTLED_PS); fi; \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_hold_$$round \
+	    ECO_SPEF_SLOW=$(CURDIR)/$$folder/parasitics_run/parasitics/SS.spef \
+	    ECO_SPEF_FAST=$(CURDIR)/$$folder/parasitics_run/parasitics/FF.spef \
+	    $$settled $(TILE_ECO_ARGS); \
+	  if [ -f $(TILE_ECO_RESULTS)/6_eco_settled ]; then break; fi; \
+	  cp $(TILE_ECO_RESULTS)/6_1_fill.odb $(TILE_ECO_RESULTS)/6_eco_in.odb; \
+	done
 	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
