@@ -57,3 +57,6 @@ R6-top,rqu_top,bf1cb71,eco signoff,28.7,,3.8,0,0,14594,2213.4,,release run of re
 X1a-tile,rqu_tile,before 3fa7419,eco1 patch,,,,,0,19845,,,ECO 1 first patch on R6's tile: each new cell named like its net; sign-off's extraction left those 17 nets without parasitics; cells renamed; runs/eco1_x1.rst
 X1-tile,rqu_tile,15a7083,eco1 signoff,12.5,0.0,4.0,0,0,19845,2740.4,61.61,ECO 1 trial on R6's tile: 33 cells added and 0 moved; 195 of 19951 nets rerouted; detailed route 54.9 min on 4 threads; SIGNOFF PASS with --record (27) and --release (28); runs/eco1_x1.rst
 X1-top,rqu_top,15a7083,eco1 signoff,28.7,,3.8,0,0,14594,2213.4,,R6's top with its GDS merged with X1's tile; frozen 0 changes; SIGNOFF PASS with --record (29) and --release (30); every own check passes; runs/eco1_x1.rst
+R7-tile,rqu_tile,66bf408,signoff,4.1,0.0,0.8,0,0,,2902.0,64.7,first build of release 1.3 (staged registers and unsigned zero elements); SIGNOFF FAIL on electrical alone: 16 slew pins on the scan_en input buffer's net up to 0.3375 ns; one hold ECO round rerouted every net after DRT-1231; runs/release_r8.rst
+R7-top,rqu_top,66bf408,final,7.1,,-8.7,0,,,,,top base flow on R7's tile; figures on sign-off's extraction before the first ECO round; stopped in that round once R8 started; runs/release_r8.rst
+R8-tile,rqu_tile,767dc07,signoff,8.0,0.0,4.0,0,0,,2904.3,64.8,release run of release 1.3; tile ECO in three rounds (input306 BUFx8 to BUFx16f cleared 14 slew misses; hold 1.7 ps after round 1 repaired in round 2; round 3 settled at 4.0 ps); SIGNOFF PASS with --record (26; lock not applicable in the clone); runs/release_r8.rst
