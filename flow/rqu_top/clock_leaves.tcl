@@ -44,9 +44,15 @@ foreach net $leaves {
   set far {}
   set farthest 0
   # Leaves of flip-flops alone: the nets to clock gates, tiles and tree
-  # buffers keep the balance that the tree builder gave them
+  # buffers keep the balance that the tree builder gave them. The builder's
+  # dummy loads (clkload*) stay on the leaf and do not count, because in
+  # release run R8 one on a leaf of the row pipe kept its eight registers,
+  # 138 um apart, from being split (153.6 ps of clock slew at TT).
   set flops_only 1
   foreach iterm [$net getITerms] {
+    if { [string match clkload* [[$iterm getInst] getName]] } {
+      continue
+    }
     if { [$iterm isInputSignal] && ([[$iterm getMTerm] getName] ne "CLK"
          || [string match ICG* [[[$iterm getInst] getMaster] getName]]) } {
       set flops_only 0
@@ -58,7 +64,7 @@ foreach net $leaves {
   set sinks {}
   set farthest 0
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]] } {
       lappend sinks $iterm
       set farthest [expr { max($farthest, [leaf_distance $origin [[$iterm getInst] getLocation]]) }]
     }
