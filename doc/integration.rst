@@ -13,22 +13,29 @@ RQU Requantization Unit: Integration
 The RQU is handed to chip integration as one hard block, ``rqu_top``, whose
 GDS holds the eight ``rqu_tile`` layouts. Each tile is handed over as well,
 with its abstract and timing views, so that the top can be timed and
-rebuilt. The hand-off folder is written by ``scripts/handoff.py`` from the
-final databases of one build, with a ``manifest.json`` that gives each file's
-sha256 and size, the run name, the git commit of the checkout and whether it
-held uncommitted changes. From release 1.2 the folder is
-``build/handoff_eco1``, collected by ``make eco1-handoff`` from the ECO
-build: the patched tile's GDS, abstract, views, netlist and SPEF, and the
-top's GDS merged with that tile, beside the top's release 1.1 netlist, SPEF
-and constraints (specification, section 12). The tile's pins, abstract and
-clock arcs are those of release 1.1. Ports and protocols are specified in the interface
-document (RQU Requantization Unit: Interface), budgets and exceptions in the
-constraints document (RQU Requantization Unit: Constraints), and the grid in
-the power grid note (RQU Requantization Unit: Power Grid).
+rebuilt. The hand-off folder ``build/handoff`` is collected by
+``make handoff``, which runs ``scripts/handoff.py`` on the final databases
+of one build, those after each level's hold ECO. Its ``manifest.json``
+gives each file's sha256 and size, the run name, the git commit of the
+checkout and whether it held uncommitted changes. Release 1.3 writes zero
+elements with sign 0 from its RTL (specification, section 5.8), so it has
+no ECO stage for them and ``eco/eco1/`` is not built. The tile's pins,
+abstract and clock arcs are those of the release 1.3 tile. Ports and
+protocols are specified in the interface document (RQU Requantization Unit:
+Interface), budgets and exceptions in the constraints document (RQU
+Requantization Unit: Constraints), and the grid in the power grid note (RQU
+Requantization Unit: Power Grid).
 
-Figures are from release run R2 (``runs/release_r2.rst``), one
-``make signoff`` at commit c6dbcd8 from an empty build folder. Figures that rest on the tile's abstract or timing model are
-marked as estimates.
+Figures are from release run R8 of release 1.3 (``runs/release_r8.rst``),
+one ``make signoff RUN=R8`` at commit 767dc07 from an empty build folder.
+Its manifest names run R8 and that commit, and lists ``runs/signoff.csv``,
+which sign-off's ``--record`` rewrote during the run, as the only changed
+file. In R8 the tile gives SIGNOFF PASS. The top gives SIGNOFF FAIL on its
+``clocks`` check alone, with 153.56 ps of clock slew at TT against 60 ps on
+4 of its 2,924 register clock pins (worst ``u_row_pipe/scale[8][1]``), and
+the project's floorplan check fails on the tile's utilization, 65.26%
+against 61 to 63%. Both misses are listed in ``signoff/pending``. Figures
+that rest on the tile's abstract or timing model are marked as estimates.
 
 2. Clocks
 =========
@@ -51,8 +58,8 @@ Clock port    Period  Pin edge   Mode   Source and path inside
 
 In test, the top brings ``scan_clk`` to the ``clk`` and ``ring_clk`` pins
 of each tile within 60 ps of each other (constraints document, section 3.2).
-The flat check of run R2 measured 25.4 ps at most (tile 0, SS; ``clk``
-later than ``ring_clk``) and -21.5 ps (tile 1, SS).
+The flat check of run R8 measured +19.7 ps at most (tile 2, FF, with
+``clk`` later than ``ring_clk``) and -32.1 ps at least (tile 7, SS).
 
 3. Resets
 =========
@@ -98,14 +105,14 @@ Ports                                Edge   Clock     Outside (ps)  Port registe
 ===================================  =====  ========  ============  ==================================================
 
 The pins were placed on 2,051 south, 529 north, 69 west and 75 east
-positions in the R2 top floorplan. Outputs are timed with a 10 fF load. Run
-R2 meets every budget at SS, TT and FF in ``func`` and ``shift``: worst
-setup +59.8 ps (SS, func) and worst hold +1.0 ps (FF, shift), with the
-port registers' clock skew within the port bound (29.3 ps of 47.2 ps on
-``clk`` at SS). These figures time the tiles by their Liberty views, so
-they are estimates for paths that end inside a tile; the flat check of the
-same databases passes every stage-1 to tile path (hold +49.6 ps at FF,
-setup +153.6 ps at SS).
+positions in the R8 top floorplan. Outputs are timed with a 10 fF load. Run
+R8 meets every budget at SS, TT and FF in ``func`` and ``shift``, with a
+worst setup of +9.2 ps (SS, func) and a worst hold of +4.4 ps (FF, shift)
+at the top. The port registers' clock skew is within the port bound, at
+32.4 ps of 47.2 ps on ``clk`` at SS. These figures time the tiles by their
+Liberty views, so they are estimates for paths that end inside a tile. The
+flat check of the same databases passes every stage-1 to tile path, with
+hold at +41.5 ps (FF) and setup at +102.0 ps (SS).
 
 5. Scan Chains
 ==============
@@ -113,7 +120,7 @@ setup +153.6 ps at SS).
 Every chain shifts on ``scan_clk`` in ``shift`` mode, with ``test_mode`` and
 ``scan_en`` at 1. In ``func`` the chain ports are timed against the clock of
 the chain's registers. The chains and their lengths are listed in the
-following table, as ``scripts/scan_shift.py`` traced them in the R2 netlists
+following table, as ``scripts/scan_shift.py`` traced them in the R8 netlists
 (``build/checks/scan_top/shift_scan_clk.log`` and
 ``build/checks/scan_tile``). ASAP7's scan flip-flop has only an inverted
 output, so a chain with an odd number of inversions returns its data
@@ -124,14 +131,14 @@ Chains               Level      Registers         Clock in func   Length    Inve
 ===================  =========  ================  ==============  ========  =========
 4t, 4t+1 (t = 0..7)  tile t     core domain       clk             723       yes
 4t+2                 tile t     core domain       clk             724       no
-4t+3                 tile t     ring domain       ring_clk        196       no
+4t+3                 tile t     ring domain       ring_clk        326       no
 32                   top        core domain       clk             919       yes
 33, 34               top        core domain       clk             920       no
-35                   top        ring domain       ring_clk        163       yes
+35                   top        ring domain       ring_clk        165       yes
 ===================  =========  ================  ==============  ========  =========
 
 A complete load takes 920 shift cycles, set by chains 33 and 34. Each tile
-holds 2,366 scan flip-flops and the top 2,922 of its own.
+holds 2,496 scan flip-flops and the top 2,924 of its own.
 
 6. Supplies
 ===========
@@ -140,17 +147,17 @@ The block has one supply pair, VDD and VSS, at 0.7 V in the TT corner
 where its IR drop is signed off. The package must place the bump
 checkerboard of the specification, section 8, on the block's own origin:
 bump (i, j) at (22.5 + 45i, 22.5 + 45j) um, VDD where i + j is even. On the
-R2 die of 281.880 x 292.140 um this gives 6 x 6 bumps, 18 of each net, and
-the block is fed at 288 points per net on its M9 straps under the bumps'
+R8 die of 222.480 x 292.140 um this gives 5 x 6 bumps, 15 of each net, and
+the block is fed at 240 points per net on its M9 straps under the bumps'
 16 um landings (power grid note, section 2). M8 and M9 carry only power,
 so chip routing must not use them over the block.
 
 Each tile's supply pins are its M6 strap areas under the top's M7 straps,
-372 VDD and 341 VSS pin shapes (specification, section 8.5). The run R2
-drops are 0.1319% (VDD) and 0.1469% (VSS) in the tile and 1.2063% and
-1.1823% at the top. The top figures see each tile only through its pins and
-its own run's power, so they are estimates inside the tile area. Their sums
-at 1.25 times the workload's power, 1.6727% and 1.6614%, lie under the
+372 VDD and 341 VSS pin shapes in run R8 (specification, section 8.5). The
+run R8 drops are 0.1266% (VDD) and 0.1394% (VSS) in the tile and 1.0233%
+and 1.5529% at the top. The top figures see each tile only through its pins
+and its own run's power, so they are estimates inside the tile area. Their
+sums at 1.25 times the workload's power, 1.4373% and 2.1154%, lie under the
 3% limit (power grid note, section 3).
 
 7. Views and Corners
@@ -203,9 +210,10 @@ analysis, derate, uncertainty, exception, driving cell and load.
 
 Sign-off times each corner in a session of its own, and the register
 nearest the mean differs between the three corners for every clock of the
-tile. Timing FF and TT with the SS file would move the tile's port slacks by
-up to 0.77 ps in ``func`` and 2.4 ps in ``shift``, so each corner must be
-timed with its own file.
+tile. In run R8 the reference pins of the SS files arrive up to 3.86 ps
+(``ring_clk`` in ``func``) and 0.61 ps (``scan_clk`` in ``shift``) away from
+those of FF and TT. Timing FF and TT with the SS file would move the tile's
+port slacks by as much, so each corner must be timed with its own file.
 
 A reader needs the level's netlist, the ASAP7 Liberty files of the corner,
 for ``rqu_top`` also the tile's view of that corner, and the level's SPEF of
@@ -220,25 +228,26 @@ Each file is timed in plain ``sta`` with these views, and its worst setup
 and hold slacks must agree with sign-off's figures of the same mode and
 corner within 1 ps, with the same reference pins. The tile's files are also
 compared port by port with a session of the project's mode file. At the top
-that session picks another reference pin than sign-off, because in plain
+that session can pick another reference pin than sign-off, because in plain
 ``sta`` the helper counts each tile's clock pin among the registers whose
 mean arrival it takes, so there the files are held to sign-off's figures and
-pins alone. On the databases of
-run R3 the tile's files agree with sign-off's figures within 0.05 ps, the
-rounding of its report, and with the project session in all 423 port
-slacks to 0.001 ps. The top's files equal sign-off's figures and reference
-pins at both modes and three corners. The worst port slacks of the tile's
-files are given in the following table in ps.
+pins alone. In run R8 it does so at every mode and corner but ``shift`` at
+SS. On the databases of run R8 the tile's files agree with sign-off's
+figures within 0.04 ps, the rounding of its report, and with the project
+session in all 423 port slacks to 0.001 ps. The top's files agree with
+sign-off's figures within 0.05 ps and name sign-off's reference pins at both
+modes and three corners. The worst port slacks of the tile's files in run
+R8 are given in the following table in ps.
 
 ============  ===========  ==========  ============  ===========
 Mode, corner  Input setup  Input hold  Output setup  Output hold
 ============  ===========  ==========  ============  ===========
-func, SS      12.992       27.581      84.840        89.857
-func, FF      151.773      7.543       196.762       42.301
-func, TT      102.705      14.548      156.857       59.508
-shift, SS     7527.419     23.287      7893.953      39.988
-shift, FF     7718.533     4.182       7940.198      10.759
-shift, TT     7651.686     11.248      7923.094      21.281
+func, SS      15.814       33.023      61.684        94.186
+func, FF      153.355      11.899      178.862       45.013
+func, TT      104.671      21.072      139.759       63.281
+shift, SS     7504.207     30.169      7847.889      77.609
+shift, FF     7719.720     10.418      7911.794      32.942
+shift, TT     7646.912     19.575      7888.262      48.971
 ============  ===========  ==========  ============  ===========
 
 7.2 Timing of the Top
@@ -250,15 +259,11 @@ files, read flat. Timing of the top through the tile's Liberty is an
 estimate, because the model stands in for the tile's own paths. How the
 views are written is given in the constraints document, section 6.1.
 
-Since run T3 the tile views are written from the tile database after its
-hold ECO, the database that its GDS and netlist come from, one corner a
-session. The hand-off of run R2 takes them with no reason in its manifest.
-
-The views of release 1.0 (R2) and of run R3 carry no wire delay or load,
-because the view script did not read its extraction back into the timer
-(constraints document, section 6.1). They must not be used; the views of
-later commits read it back and are compared arc by arc with the tile's own
-timing by ``make view-check``.
+The tile views are written from the tile database after its hold ECO, the
+database that its GDS and netlist come from, one corner a session. The view
+script reads the tile's extraction back into the timer before it writes
+them, and ``make view-check`` compares them arc by arc with the tile's own
+timing. The hand-off of run R8 takes them with no reason in its manifest.
 
 The views are nominal: they leave out the derates, and a top derates their
 delay arcs but not their setup and hold constraints. Where a chip times the

@@ -60,3 +60,4 @@ X1-top,rqu_top,15a7083,eco1 signoff,28.7,,3.8,0,0,14594,2213.4,,R6's top with it
 R7-tile,rqu_tile,66bf408,signoff,4.1,0.0,0.8,0,0,,2902.0,64.7,first build of release 1.3 (staged registers and unsigned zero elements); SIGNOFF FAIL on electrical alone: 16 slew pins on the scan_en input buffer's net up to 0.3375 ns; one hold ECO round rerouted every net after DRT-1231; runs/release_r8.rst
 R7-top,rqu_top,66bf408,final,7.1,,-8.7,0,,,,,top base flow on R7's tile; figures on sign-off's extraction before the first ECO round; stopped in that round once R8 started; runs/release_r8.rst
 R8-tile,rqu_tile,767dc07,signoff,8.0,0.0,4.0,0,0,,2904.3,64.8,release run of release 1.3; tile ECO in three rounds (input306 BUFx8 to BUFx16f cleared 14 slew misses; hold 1.7 ps after round 1 repaired in round 2; round 3 settled at 4.0 ps); SIGNOFF PASS with --record (26; lock not applicable in the clone); runs/release_r8.rst
+R8-top,rqu_top,767dc07,eco signoff,9.2,,4.4,0,0,14696,2226.9,,release run of release 1.3; ECO three rounds (hold -2.8 ps before; DRT-1231 full reroute in round 2; settled at +5.7 ps); SIGNOFF FAIL on clocks alone: 153.56 ps of clock slew at TT on 4 row pipe pins from a 138 um leaf that the leaf split skipped for its dummy load; own floorplan check fails on tile utilization 65.26%; runs/release_r8.rst

@@ -11,7 +11,7 @@ constraints in `doc/constraints.rst`, the grid in `doc/power_grid.rst`, the
 integration notes in `doc/integration.rst` and the review findings in
 `doc/design_review.rst`.
 
-![Routed top level of release 1.1, run R6: the drain port and stage 1 at the south end (green), its distribution to the tiles (yellow), row pipe, block combiners and row packer, supply nets left out](runs/pictures/rqu_top_routed_r6.png)
+![Routed top level of release 1.3, run R8: the drain port and stage 1 at the south end (green), its distribution to the tiles (yellow), row pipe, block combiners and row packer, supply nets left out](runs/pictures/rqu_top_routed_r8.png)
 
 ## Status
 
@@ -23,52 +23,56 @@ from the same build (`runs/release_r6.rst`). Release 1.0 (R2, commit
 c6dbcd8) is signed off as well. Both convert with signed zero elements, and
 both have the commit fault of design review rows C1 and C2 (below).
 
-Release 1.3 is **not signed off yet**. Its RTL, bench, constraints and flow
-are in place, and its release run R8, one `make signoff RUN=R8` from an
-empty build folder at commit 767dc07, started at 14:32:49 UTC on
-2026-12-25. Its tile gave SIGNOFF PASS with `--record` (26 passed: setup
-+8.0 ps at SS, hold +4.0 ps at FF) after three ECO rounds, and the run had
-not ended when this README was written. The run before
-it, R7 at commit 66bf408, built the tile and gave SIGNOFF FAIL on
-`electrical` alone (16 slew pins on the `scan_en` tree, up to 0.3375 ns
-against 0.32), which commit 767dc07 answers with a tile ECO in rounds that
-resizes the driver of each miss (`runs/release_r8.rst`). The column of
-release 1.3 below is filled from R8 once it ends.
+Release 1.3 is **not signed off**. Its release run R8, one `make signoff
+RUN=R8` at commit 767dc07 from an empty build folder (14:32:49 to 19:03:10
+UTC on 2026-12-25), built both levels and gave SIGNOFF PASS for `rqu_tile`
+with `--record` (26 passed) and `--release` (28 passed), and SIGNOFF FAIL
+for `rqu_top` on `clocks` alone (28 passed): 153.56 ps of clock slew at TT
+against 60 ps on 4 of 2,924 clock pins of the row pipe, fed by a 138 um
+clock net that the leaf split skipped because the tree builder's dummy load
+sits on it. Every own check passed but the final floorplan check, which
+holds the tile to 62 +/- 1% utilization and reads 65.26%. Both misses stand
+in `signoff/pending`. Commit 9fd80b2 makes the leaf split ignore dummy
+loads; on R8's tree it splits that net, but no full run has confirmed it,
+so the release run is still to be made. The run before, R7 at 66bf408,
+failed the tile on 16 slew pins of its `scan_en` net, which 767dc07's tile
+ECO rounds mend (`runs/release_r8.rst`). The figures of the release 1.3
+column below are R8's.
 
 Release 1.2 (ECO 1 on release 1.1's databases) passed sign-off on trial run
 X1 only and had no release run; release 1.3 carries its function in the RTL
-instead. `signoff/pending` is empty. CI passes (9 of 9 on a clean clone of
-commit 2cc11ea, 9 min 20 s).
+instead. CI passes (9 of 9 on clean clones of 2cc11ea, in 9 min 20 s, and
+of f454d3e, in 18 min beside R8's top build).
 
 ## Targets and measured figures
 
 | Target | Limit | Release 1.1 (R6) | Release 1.3 (R8) | Source |
 |---|---|---|---|---|
-| Row rate | 64 cycles a tile | 64 | pending | bench `test=workload` |
-| Latency | at most 13 cycles | 10 | pending | every bench run |
-| Coverage | 90% lines and branches | tile 100/100%, top 100/99.0% | pending | `signoff` coverage |
-| Mutants | 85% all, 70% control | tile 29 of 30 at release, top 30 of 30 | pending | `signoff` mutants |
+| Row rate | 64 cycles a tile | 64 | 64 | bench `test=workload` |
+| Latency | at most 13 cycles | 10 | 10 | every bench run |
+| Coverage | 90% lines and branches | tile 100/100%, top 100/99.0% | tile 100/100%, top 100/99.0% | `signoff` coverage |
+| Mutants | 85% all, 70% control | tile 29 of 30 at release, top 30 of 30 | tile 29 of 30 at release, top 30 of 30 (control 19 of 20) | `signoff` mutants |
 | Tile setup / hold | 0 or better | +13.0 ps SS / +4.1 ps FF | +8.0 ps SS / +4.0 ps FF | tile sign-off |
-| Tile views | each arc at the tile's nominal timing within 0.5 ps | 0.00 ps at SS, FF, TT on 1,236 arcs; derates left out: 10.5 ps hold (FF), 23.4 ps setup (SS) | pending | `make view-check` |
-| Top setup / hold | 0 or better | +28.7 ps SS / +3.8 ps FF (`shift`) | pending | top sign-off |
-| Top slew / capacitance | 0.32 ns / Liberty limit | 0.3152 ns / 15.7 fF of 23.04 | pending | top sign-off `electrical` |
-| Port register skew, clk at SS | at most 47.2 ps | 35.2 ps | pending | top sign-off `clocks` |
-| Clock slew | at most 60 ps | 33.3 ps (TT) | pending | top sign-off `clocks` |
-| Stage 1 from its pin | at most 30 um | 26.2 um after global placement, 26.8 um placed | pending | `make top-check` |
-| Tile outline | at most 4,778 um2 | 4,777.6 um2, 61.53% | 4,777.6 um2, cells 2,904.3 um2 | tile sign-off |
-| Top outline | at most 82,350 um2; own goal 65,000 um2 | 64,995 um2 (222.48 x 292.14 um) | pending | top sign-off `goals` |
-| Instances | about 197,000 planned | 173,090 (top 14,594, tile 19,812) | pending | `scripts/slvt_share.tcl` |
-| SLVT share | at most 32% | 0.43% (tile 0.37%, top 1.08%) | pending | `scripts/slvt_share.tcl` |
-| IR drop, sum of levels | 2.4% at 1.0x, 3% at 1.25x | VDD 1.101% / 1.376%, VSS 1.750% / 2.187% | pending | `scripts/ir_sum.py` |
-| Top IR drop (share 2.0%) |  | VDD 0.969%, VSS 1.603% at the stage-1 band | pending | top sign-off `ir` |
-| Bumps | 45 um checkerboard | 5 x 6, 15 per net | pending | `flow/rqu_top/bump_sources.tcl` |
-| Power over the workload | reported | tile 13.83 mW, unit 134.27 mW | pending | `signoff` power |
-| Scan chains | shift through every chain | all 40 pass | pending | `scripts/scan_shift.py` |
-| Flat timing | positive | func (27), shift (43), capture (51) pass, 0 failed | pending | `flow/rqu_top/flat_timing.tcl` |
-| Flat hold, stage 1 to tile | positive | +34.9 ps at FF | pending | `flow/rqu_top/flat_timing.tcl` |
-| Cells on the drain inputs | reported | 4,118 after the ECO (4,101 port and hold cells after the tree) | pending | `scripts/drain_input_cells.tcl` |
-| Routing and DRC | no violation | 0 at both levels | pending | `signoff` routing and drc |
-| `make signoff` time | inside one session | 5 h 47 min (R6; build 4 h 39 min) | pending | `scripts/stage_times.py` |
+| Tile views | each arc at the tile's nominal timing within 0.5 ps | 0.00 ps at SS, FF, TT on 1,236 arcs; derates left out: 10.5 ps hold (FF), 23.4 ps setup (SS) | 0.00 ps at SS, FF, TT on 1,236 arcs; derates left out: up to 19.2 ps hold, 26.3 ps setup | `make view-check` |
+| Top setup / hold | 0 or better | +28.7 ps SS / +3.8 ps FF (`shift`) | +9.2 ps SS / +4.4 ps FF (`shift`) | top sign-off |
+| Top slew / capacitance | 0.32 ns / Liberty limit | 0.3152 ns / 15.7 fF of 23.04 | 0.3152 ns / 10.9 fF of 23.04 | top sign-off `electrical` |
+| Port register skew, clk at SS | at most 47.2 ps | 35.2 ps | 32.4 ps | top sign-off `clocks` |
+| Clock slew | at most 60 ps | 33.3 ps (TT) | 153.56 ps (TT) on 4 row pipe pins: fails | top sign-off `clocks` |
+| Stage 1 from its pin | at most 30 um | 26.2 um after global placement, 26.8 um placed | 26.4 um after global placement, 27.5 um placed | `make top-check` |
+| Tile outline | at most 4,778 um2 | 4,777.6 um2, 61.53% | 4,777.6 um2, 65.26%: own target 62 +/- 1% fails | tile sign-off |
+| Top outline | at most 82,350 um2; own goal 65,000 um2 | 64,995 um2 (222.48 x 292.14 um) | 64,995 um2 (222.48 x 292.14 um) | top sign-off `goals` |
+| Instances | about 197,000 planned | 173,090 (top 14,594, tile 19,812) | 185,032 (top 14,696, tile 21,292) | `scripts/slvt_share.tcl` |
+| SLVT share | at most 32% | 0.43% (tile 0.37%, top 1.08%) | 0.54% (tile 0.49%, top 1.14%) | `scripts/slvt_share.tcl` |
+| IR drop, sum of levels | 2.4% at 1.0x, 3% at 1.25x | VDD 1.101% / 1.376%, VSS 1.750% / 2.187% | VDD 1.150% / 1.437%, VSS 1.692% / 2.115% | `scripts/ir_sum.py` |
+| Top IR drop (share 2.0%) |  | VDD 0.969%, VSS 1.603% at the stage-1 band | VDD 1.023%, VSS 1.553% at the stage-1 band | top sign-off `ir` |
+| Bumps | 45 um checkerboard | 5 x 6, 15 per net | 5 x 6, 15 per net | `flow/rqu_top/bump_sources.tcl` |
+| Power over the workload | reported | tile 13.83 mW, unit 134.27 mW | tile 14.38 mW, unit 138.81 mW | `signoff` power |
+| Scan chains | shift through every chain | all 40 pass | all 40 pass (tile ring chain 326) | `scripts/scan_shift.py` |
+| Flat timing | positive | func (27), shift (43), capture (51) pass, 0 failed | func (27), shift (43), capture (51) pass, 0 failed | `flow/rqu_top/flat_timing.tcl` |
+| Flat hold, stage 1 to tile | positive | +34.9 ps at FF | +41.5 ps at FF | `flow/rqu_top/flat_timing.tcl` |
+| Cells on the drain inputs | reported | 4,118 after the ECO (4,101 port and hold cells after the tree) | 4,213 after the ECO | `scripts/drain_input_cells.tcl` |
+| Routing and DRC | no violation | 0 at both levels | 0 at both levels | `signoff` routing and drc |
+| `make signoff` time | inside one session | 5 h 47 min (R6; build 4 h 39 min) | 4 h 30 min (R8; build 3 h 52 min) | `scripts/stage_times.py` |
 
 The SIG_W sizing and the first routed tile are recorded in
 `runs/rqu_tile_synthesis.rst` and `runs/rqu_tile_trial.rst`, runs T1 and T2
@@ -118,8 +122,8 @@ follows.
 
 | Row | Finding | Covered by | Status |
 |---|---|---|---|
-| C1 | A ring reset alone near a commit's application copies cleared shadows | bench `ring_reset` sweep: 29 of 140 points fail on f530c78, none on 66bf408 | closed |
-| C2 | A core reset one edge after the application mixes two configurations | bench `core_reset` sweep: 9 of 140 points fail on f530c78, none on 66bf408 | closed |
+| C1 | A ring reset alone near a commit's application copies cleared shadows | bench `ring_reset` sweep: 29 of 140 points fail on f530c78, none on 66bf408; R8's sign-off bench and gatesim pass at both levels | closed |
+| C2 | A core reset one edge after the application mixes two configurations | bench `core_reset` sweep: 9 of 140 points fail on f530c78, none on 66bf408; R8's sign-off bench and gatesim pass at both levels | closed |
 | C3 | The tile bench's commit was a read, so nothing was staged | CI `bench_tile`: tile mutants 50 of 50 with both benches | closed |
 | C4 | A returned commit can still be applied just after a ring reset | interface, section 6.5 | closed |
 | C5 | Any write to COMMIT stages a tile | waivers, SDC comments and documents | closed |
@@ -182,7 +186,15 @@ its own settings changes.
 
 ## Open
 
-- Release 1.3 has no release run that has ended yet (R8, above).
+- Release 1.3 is not signed off: R8's top fails `clocks` on 4 pins and the
+  own floorplan check fails on the tile's utilization (`signoff/pending`).
+  The clock fix of commit 9fd80b2 has run only on R8's tree stage
+  database, and one `make signoff` from an empty build folder with it,
+  followed by `--release` on both levels, is the next step. The tile's
+  utilization target of specification section 10.4 has not been derived
+  again for release 1.3's cells.
+- The hand-off in R8's `build/handoff` is marked dirty, because sign-off's
+  `--record` rewrote `runs/signoff.csv` in the clone during the run.
 - The window after a ring reset in which a returned commit can still be
   applied (interface 6.5) is bounded by counting register stages, and its
   margin holds while `clk` runs through the ring reset and is faster than
@@ -199,7 +211,7 @@ its own settings changes.
   and 23.4 ps of setup at SS optimistic); the top's ECO delays tile scan
   inputs under 40 ps of hold, and the flat check times every tile input
   with the derates.
-- The drain inputs carry about 4,100 port delay, hold and repair cells (R6:
+- The drain inputs carry 4,213 port delay, hold and repair cells (R8; R6:
   4,118), set by the derates on the clock latency at both ends of the
   specification's budgets.
 - The ECO rounds of both levels fall back from the incremental route to a
@@ -210,8 +222,9 @@ its own settings changes.
 - The flat check in shift holds `scan_en` at 1 on the flip-flops' SE pins
   rather than at the port, because OpenSTA passes no edge through a clock
   gate whose SE is held at 1. In capture it leaves the SI pins out.
-- A release counts the design's own bench alone, where one tile mutant is
-  not visible at any top-level port (tile 29 of 30 at release in R6).
+- A release counts the design's own bench alone, where tile mutants 21 (a
+  constant of `rqu_tile_maximum`) and 105 (staging on any COMMIT packet)
+  are not visible at any top-level port (R8: 29 of 30, control 19 of 20).
 - ECO 1's files in `eco/eco1/` are not run by CI or `make signoff`; they
   run at commit 2b67219.
 
