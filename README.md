@@ -31,10 +31,12 @@ for `rqu_top` on `clocks` alone (28 passed): 153.56 ps of clock slew at TT
 against 60 ps on 4 of 2,924 clock pins of the row pipe, fed by a 138 um
 clock net that the leaf split skipped because the tree builder's dummy load
 sits on it. Every own check passed but the final floorplan check, which
-holds the tile to 62 +/- 1% utilization and reads 65.26%. Both misses stand
-in `signoff/pending`. Commit 9fd80b2 makes the leaf split ignore dummy
-loads; on R8's tree it splits that net, but no full run has confirmed it,
-so the release run is still to be made. The run before, R7 at 66bf408,
+holds the tile to 62 +/- 1% utilization and reads 65.26%; that miss stands
+in `signoff/pending`, since the locked die area holds the outline. Commit
+9fd80b2 makes the leaf split ignore dummy loads; on R8's tree it splits that
+net, but no full run has confirmed it, so the release run is still to be
+made, and the clock slew row has left `signoff/pending`, where sign-off
+fails any row under which nothing fails. The run before, R7 at 66bf408,
 failed the tile on 16 slew pins of its `scan_en` net, which 767dc07's tile
 ECO rounds mend (`runs/release_r8.rst`). The figures of the release 1.3
 column below are R8's.
