@@ -8,8 +8,14 @@
 # slew at TT there in the release build, against the 60 ps limit. A leaf
 # whose farthest sink lies more than CLOCK_LEAF_REACH um from its buffer
 # gets a second buffer at the centroid of the sinks that lie more than half
-# that far, which then drives them alone. Setup and hold are repaired after
-# this, with the tree as it then stands.
+# that far, which then drives them alone. A buffer so placed more than
+# CLOCK_LEAF_REACH um from the leaf's own buffer is fed through repeaters,
+# evenly spaced on the line between the two, so that no wire of the leaf
+# is longer than that: in the first run with dummy loads ignored, the tree
+# builder's buffer of one row pipe leaf at y = 122 um drove the new buffers
+# of its far sinks up to 140 um away, and the global route estimate read
+# 189 ps of clock slew at TT at the farthest. Setup and hold are repaired
+# after this, with the tree as it then stands.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set reach [expr { $::env(CLOCK_LEAF_REACH) * $dbu }]
@@ -35,6 +41,7 @@ set leaves [lmap net [$block getNets] {
   set net
 }]
 set split 0
+set repeated 0
 foreach net $leaves {
   set driver [$net getFirstOutput]
   if { $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
@@ -110,6 +117,26 @@ foreach net $leaves {
     utl::info FLW 977 [format "clock_leaves: %s reaches %.1f um; %s drives %d of its sinks from (%.2f, %.2f) um" \
       [$net getName] [expr { $farthest / double($dbu) }] [get_full_name $inserted] [llength $group] $x $y]
     incr split
+    # Repeaters from the far end back towards the leaf's buffer, each put on
+    # the leaf net with the one after it as its load
+    set length [leaf_distance $origin $centre]
+    set segments [expr { int(ceil($length / double($reach))) }]
+    set head [get_pins -of_objects $inserted -filter "direction == input"]
+    lassign $origin ox oy
+    lassign $centre cx cy
+    for { set i [expr { $segments - 1 }] } { $i >= 1 } { incr i -1 } {
+      set rx [expr { ($ox + ($cx - $ox) * $i / double($segments)) / double($dbu) }]
+      set ry [expr { ($oy + ($cy - $oy) * $i / double($segments)) / double($dbu) }]
+      set repeater [insert_buffer -buffer_cell $master -load_pins $head -location [list $rx $ry] \
+        -buffer_name clkleaf_rep -net_name clkleaf_repnet]
+      if { $repeater eq "" } {
+        utl::error FLW 994 "clock_leaves: no repeater inserted on [$net getName]."
+      }
+      utl::info FLW 995 [format "clock_leaves: %s repeats %s from (%.2f, %.2f) um" \
+        [get_full_name $repeater] [get_full_name $head] $rx $ry]
+      set head [get_pins -of_objects $repeater -filter "direction == input"]
+      incr repeated
+    }
   }
 }
-utl::info FLW 978 "clock_leaves: $split buffers added on leaf nets."
+utl::info FLW 978 "clock_leaves: $split buffers and $repeated repeaters added on leaf nets."
