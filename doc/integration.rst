@@ -26,16 +26,15 @@ Interface), budgets and exceptions in the constraints document (RQU
 Requantization Unit: Constraints), and the grid in the power grid note (RQU
 Requantization Unit: Power Grid).
 
-Figures are from release run R8 of release 1.3 (``runs/release_r8.rst``),
-one ``make signoff RUN=R8`` at commit 767dc07 from an empty build folder.
-Its manifest names run R8 and that commit, and lists ``runs/signoff.csv``,
+Figures are from release run R10 of release 1.3 (``runs/release_r10.rst``),
+one ``make signoff RUN=R10`` at commit 80b326f from an empty build folder.
+Its manifest names run R10 and that commit, and lists ``runs/signoff.csv``,
 which sign-off's ``--record`` rewrote during the run, as the only changed
-file. In R8 the tile gives SIGNOFF PASS. The top gives SIGNOFF FAIL on its
-``clocks`` check alone, with 153.56 ps of clock slew at TT against 60 ps on
-4 of its 2,924 register clock pins (worst ``u_row_pipe/scale[8][1]``), and
-the project's floorplan check fails on the tile's utilization, 65.26%
-against 61 to 63%. Both misses are listed in ``signoff/pending``. Figures
-that rest on the tile's abstract or timing model are marked as estimates.
+file. In R10 both levels give SIGNOFF PASS, with ``--record`` and with
+``--release``. The project's floorplan check fails on the tile's
+utilization, 65.26% against 61 to 63%, which is listed in
+``signoff/pending``. Figures that rest on the tile's abstract or timing
+model are marked as estimates.
 
 2. Clocks
 =========
@@ -58,8 +57,8 @@ Clock port    Period  Pin edge   Mode   Source and path inside
 
 In test, the top brings ``scan_clk`` to the ``clk`` and ``ring_clk`` pins
 of each tile within 60 ps of each other (constraints document, section 3.2).
-The flat check of run R8 measured +19.7 ps at most (tile 2, FF, with
-``clk`` later than ``ring_clk``) and -32.1 ps at least (tile 7, SS).
+The flat check of run R10 measured +25.1 ps at most (tile 1, SS, with
+``clk`` later than ``ring_clk``) and -27.6 ps at least (tile 7, SS).
 
 3. Resets
 =========
@@ -105,14 +104,14 @@ Ports                                Edge   Clock     Outside (ps)  Port registe
 ===================================  =====  ========  ============  ==================================================
 
 The pins were placed on 2,051 south, 529 north, 69 west and 75 east
-positions in the R8 top floorplan. Outputs are timed with a 10 fF load. Run
-R8 meets every budget at SS, TT and FF in ``func`` and ``shift``, with a
-worst setup of +9.2 ps (SS, func) and a worst hold of +4.4 ps (FF, shift)
-at the top. The port registers' clock skew is within the port bound, at
-32.4 ps of 47.2 ps on ``clk`` at SS. These figures time the tiles by their
+positions in the R10 top floorplan. Outputs are timed with a 10 fF load. Run
+R10 meets every budget at SS, TT and FF in ``func`` and ``shift``, with a
+worst setup of +25.0 ps (SS, func) and a worst hold of +5.4 ps (FF, func
+and shift) at the top. The port registers' clock skew is within the port
+bound, at 31.7 ps of 47.2 ps on ``clk`` at SS. These figures time the tiles by their
 Liberty views, so they are estimates for paths that end inside a tile. The
 flat check of the same databases passes every stage-1 to tile path, with
-hold at +41.5 ps (FF) and setup at +102.0 ps (SS).
+hold at +52.7 ps (FF) and setup at +122.4 ps (SS).
 
 5. Scan Chains
 ==============
@@ -120,7 +119,7 @@ hold at +41.5 ps (FF) and setup at +102.0 ps (SS).
 Every chain shifts on ``scan_clk`` in ``shift`` mode, with ``test_mode`` and
 ``scan_en`` at 1. In ``func`` the chain ports are timed against the clock of
 the chain's registers. The chains and their lengths are listed in the
-following table, as ``scripts/scan_shift.py`` traced them in the R8 netlists
+following table, as ``scripts/scan_shift.py`` traced them in the R10 netlists
 (``build/checks/scan_top/shift_scan_clk.log`` and
 ``build/checks/scan_tile``). ASAP7's scan flip-flop has only an inverted
 output, so a chain with an odd number of inversions returns its data
@@ -147,17 +146,17 @@ The block has one supply pair, VDD and VSS, at 0.7 V in the TT corner
 where its IR drop is signed off. The package must place the bump
 checkerboard of the specification, section 8, on the block's own origin:
 bump (i, j) at (22.5 + 45i, 22.5 + 45j) um, VDD where i + j is even. On the
-R8 die of 222.480 x 292.140 um this gives 5 x 6 bumps, 15 of each net, and
+R10 die of 222.480 x 292.140 um this gives 5 x 6 bumps, 15 of each net, and
 the block is fed at 240 points per net on its M9 straps under the bumps'
 16 um landings (power grid note, section 2). M8 and M9 carry only power,
 so chip routing must not use them over the block.
 
 Each tile's supply pins are its M6 strap areas under the top's M7 straps,
-372 VDD and 341 VSS pin shapes in run R8 (specification, section 8.5). The
-run R8 drops are 0.1266% (VDD) and 0.1394% (VSS) in the tile and 1.0233%
-and 1.5529% at the top. The top figures see each tile only through its pins
+372 VDD and 341 VSS pin shapes in run R10 (specification, section 8.5). The
+run R10 drops are 0.1266% (VDD) and 0.1394% (VSS) in the tile and 1.0681%
+and 1.5590% at the top. The top figures see each tile only through its pins
 and its own run's power, so they are estimates inside the tile area. Their
-sums at 1.25 times the workload's power, 1.4373% and 2.1154%, lie under the
+sums at 1.25 times the workload's power, 1.4933% and 2.1230%, lie under the
 3% limit (power grid note, section 3).
 
 7. Views and Corners
@@ -210,7 +209,7 @@ analysis, derate, uncertainty, exception, driving cell and load.
 
 Sign-off times each corner in a session of its own, and the register
 nearest the mean differs between the three corners for every clock of the
-tile. In run R8 the reference pins of the SS files arrive up to 3.86 ps
+tile. In run R10 the reference pins of the SS files arrive up to 3.86 ps
 (``ring_clk`` in ``func``) and 0.61 ps (``scan_clk`` in ``shift``) away from
 those of FF and TT. Timing FF and TT with the SS file would move the tile's
 port slacks by as much, so each corner must be timed with its own file.
@@ -231,13 +230,13 @@ compared port by port with a session of the project's mode file. At the top
 that session can pick another reference pin than sign-off, because in plain
 ``sta`` the helper counts each tile's clock pin among the registers whose
 mean arrival it takes, so there the files are held to sign-off's figures and
-pins alone. In run R8 it does so at every mode and corner but ``shift`` at
-SS. On the databases of run R8 the tile's files agree with sign-off's
+pins alone. In run R10 it does so at every mode and corner but ``shift`` at
+SS. On the databases of run R10 the tile's files agree with sign-off's
 figures within 0.04 ps, the rounding of its report, and with the project
 session in all 423 port slacks to 0.001 ps. The top's files agree with
 sign-off's figures within 0.05 ps and name sign-off's reference pins at both
 modes and three corners. The worst port slacks of the tile's files in run
-R8 are given in the following table in ps.
+R10 are given in the following table in ps.
 
 ============  ===========  ==========  ============  ===========
 Mode, corner  Input setup  Input hold  Output setup  Output hold
@@ -263,7 +262,7 @@ The tile views are written from the tile database after its hold ECO, the
 database that its GDS and netlist come from, one corner a session. The view
 script reads the tile's extraction back into the timer before it writes
 them, and ``make view-check`` compares them arc by arc with the tile's own
-timing. The hand-off of run R8 takes them with no reason in its manifest.
+timing. The hand-off of run R10 takes them with no reason in its manifest.
 
 The views are nominal: they leave out the derates, and a top derates their
 delay arcs but not their setup and hold constraints. Where a chip times the

@@ -749,6 +749,16 @@ this needs a core of 4,473 um2. The core side is rounded up to 248 rows of
 0.27 um, 66.96 um, and the 1.08 um margin on each side gives a tile side of
 69.12 um.
 
+The outline is held at that side: the sign-off limit of the tile's die area
+is 4,778 um2, which is this outline. Release 1.3's RTL (section 11) has
+2,496 flip-flops against 2,366. Its routed tile (run R10) has 2,926.1 um2
+of placed cells with the taps, 65.26% of the core, against 61.53% in
+release 1.1 (run R6). ``scripts/floorplan_check.tcl`` holds the final tile
+to 62 +/- 1% and fails on release 1.3; the miss is open. To reach 63% the
+tile must lose about 100 um2 of cells. From placement to its hold ECO it
+gains 309 um2, of which 1,681 hold buffers take 167 um2, most of them on
+scan shift paths.
+
 10.5 Spine width
 ----------------
 

@@ -61,3 +61,8 @@ R7-tile,rqu_tile,66bf408,signoff,4.1,0.0,0.8,0,0,,2902.0,64.7,first build of rel
 R7-top,rqu_top,66bf408,final,7.1,,-8.7,0,,,,,top base flow on R7's tile; figures on sign-off's extraction before the first ECO round; stopped in that round once R8 started; runs/release_r8.rst
 R8-tile,rqu_tile,767dc07,signoff,8.0,0.0,4.0,0,0,,2904.3,64.8,release run of release 1.3; tile ECO in three rounds (input306 BUFx8 to BUFx16f cleared 14 slew misses; hold 1.7 ps after round 1 repaired in round 2; round 3 settled at 4.0 ps); SIGNOFF PASS with --record (26; lock not applicable in the clone); runs/release_r8.rst
 R8-top,rqu_top,767dc07,eco signoff,9.2,,4.4,0,0,14696,2226.9,,release run of release 1.3; ECO three rounds (hold -2.8 ps before; DRT-1231 full reroute in round 2; settled at +5.7 ps); SIGNOFF FAIL on clocks alone: 153.56 ps of clock slew at TT on 4 row pipe pins from a 138 um leaf that the leaf split skipped for its dummy load; own floorplan check fails on tile utilization 65.26%; runs/release_r8.rst
+R9,rqu_tile,f824424,route,,,,,,,,,release run of release 1.3 started at 84cbed2 (stopped in floorplan: a pending row over a passing check fails design) and again at f824424; stopped in the tile's detailed route once T5 showed the far split buffers' clock slew; runs/release_r10.rst
+T5,rqu_top,f824424,grt,,,,0,,,,,top preview on R8's tile: 9fd80b2's split left clkbuf_3_2_0 and clkbuf_3_3_0 driving split buffers up to 140 um away; 188.6 ps clock slew at TT on the global route estimate; stopped in detailed route; runs/release_r10.rst
+T5b,rqu_top,80b326f,eco signoff,25.0,,5.4,0,0,14730,2233.8,,T5 from its placement with repeaters on far split buffers (17 buffers and 11 repeaters); clocks pass on the base route (31.27 ps); full sign-off fails only levels and record (no tile sign-off in its build); runs/release_r10.rst
+R10-tile,rqu_tile,80b326f,signoff,8.0,0.0,4.0,0,0,,2904.3,64.8,release run of release 1.3; figures equal R8's; SIGNOFF PASS with --record (27) and --release (28); own floorplan check fails on utilization 65.26%; runs/release_r10.rst
+R10-top,rqu_top,80b326f,eco signoff,25.0,,5.4,0,0,14730,2233.8,,release run of release 1.3; ECO two rounds (41 hold cells and three inverters resized; incremental route); clock slew 31.27 ps; SIGNOFF PASS with --record (29) and --release (30); runs/release_r10.rst

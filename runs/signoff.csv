@@ -37,19 +37,19 @@ rqu_top,bench_drain_cycles,64
 rqu_top,bench_latency_cycles,10
 rqu_top,bench_workload_end_ns,1376.31
 rqu_top,bench_workload_start_ns,411.62
-rqu_top,cell_area_um2,2226.86
+rqu_top,cell_area_um2,2233.83
 rqu_top,core_area_um2,63888.4
 rqu_top,die_area_um2,64995.3
 rqu_top,excepted_endpoints,56
 rqu_top,exceptions,10
-rqu_top,hold_slack_ns,0.004357
+rqu_top,hold_slack_ns,0.005373
 rqu_top,max_delays_ns,0.943
 rqu_top,period_ns,0.943
-rqu_top,power_mw,138.814
-rqu_top,setup_slack_ns,0.009249
+rqu_top,power_mw,138.976
+rqu_top,setup_slack_ns,0.025004
 rqu_top,synth_cells,7805
 rqu_top,timed_endpoints,17876
-rqu_top,wire_length_um,530426
+rqu_top,wire_length_um,531068
 rqu_top_eco1,bench_drain_cycles,64
 rqu_top_eco1,bench_latency_cycles,10
 rqu_top_eco1,bench_workload_end_ns,1376.31

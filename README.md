@@ -11,7 +11,7 @@ constraints in `doc/constraints.rst`, the grid in `doc/power_grid.rst`, the
 integration notes in `doc/integration.rst` and the review findings in
 `doc/design_review.rst`.
 
-![Routed top level of release 1.3, run R8: the drain port and stage 1 at the south end (green), its distribution to the tiles (yellow), row pipe, block combiners and row packer, supply nets left out](runs/pictures/rqu_top_routed_r8.png)
+![Routed top level of release 1.3, run R10: the drain port and stage 1 at the south end (green), its distribution to the tiles (yellow), row pipe, block combiners and row packer, supply nets left out](runs/pictures/rqu_top_routed_r10.png)
 
 ## Status
 
@@ -23,23 +23,23 @@ from the same build (`runs/release_r6.rst`). Release 1.0 (R2, commit
 c6dbcd8) is signed off as well. Both convert with signed zero elements, and
 both have the commit fault of design review rows C1 and C2 (below).
 
-Release 1.3 is **not signed off**. Its release run R8, one `make signoff
-RUN=R8` at commit 767dc07 from an empty build folder (14:32:49 to 19:03:10
-UTC on 2026-12-25), built both levels and gave SIGNOFF PASS for `rqu_tile`
-with `--record` (26 passed) and `--release` (28 passed), and SIGNOFF FAIL
-for `rqu_top` on `clocks` alone (28 passed): 153.56 ps of clock slew at TT
-against 60 ps on 4 of 2,924 clock pins of the row pipe, fed by a 138 um
-clock net that the leaf split skipped because the tree builder's dummy load
-sits on it. Every own check passed but the final floorplan check, which
-holds the tile to 62 +/- 1% utilization and reads 65.26%; that miss stands
-in `signoff/pending`, since the locked die area holds the outline. Commit
-9fd80b2 makes the leaf split ignore dummy loads; on R8's tree it splits that
-net, but no full run has confirmed it, so the release run is still to be
-made, and the clock slew row has left `signoff/pending`, where sign-off
-fails any row under which nothing fails. The run before, R7 at 66bf408,
-failed the tile on 16 slew pins of its `scan_en` net, which 767dc07's tile
-ECO rounds mend (`runs/release_r8.rst`). The figures of the release 1.3
-column below are R8's.
+Release 1.3 is **signed off**, with one own check failing: one `make signoff RUN=R10` at commit 80b326f
+from an empty build folder (20:12:19 to 23:17:03 UTC on 2026-12-25) built
+both levels and gave SIGNOFF PASS for `rqu_tile` (27 passed) and `rqu_top`
+(29 passed) with `--record`, and `signoff run --release` then passed on both
+levels from the same build (tile 28 passed, top 30 passed;
+`runs/release_r10.rst`). Every own check passed but the final floorplan
+check, which holds the tile to the requirements' 62% utilization (62 +/- 1%)
+and reads 65.26%: the locked die area holds the tile's outline at
+69.12 um, and release 1.3's tile has 167 um2 more cells than release
+1.1's (2,904.3 um2 without its taps). That miss is listed in `signoff/pending` with its area account. The
+hand-off of 33 files was collected from R10. Its manifest is marked dirty,
+because sign-off's `--record` rewrote `runs/signoff.csv` in the clone
+during the run. The run before, R8 at 767dc07, failed the top on the clock
+slew of four row pipe registers (153.56 ps against 60), behind a clock leaf
+of 138 um. Commits 9fd80b2 and 80b326f split such leaves and feed their far
+buffers through repeaters; R10 reads 31.27 ps. The figures of the release
+1.3 column below are R10's.
 
 Release 1.2 (ECO 1 on release 1.1's databases) passed sign-off on trial run
 X1 only and had no release run; release 1.3 carries its function in the RTL
@@ -48,33 +48,33 @@ of f454d3e, in 18 min beside R8's top build).
 
 ## Targets and measured figures
 
-| Target | Limit | Release 1.1 (R6) | Release 1.3 (R8) | Source |
+| Target | Limit | Release 1.1 (R6) | Release 1.3 (R10) | Source |
 |---|---|---|---|---|
 | Row rate | 64 cycles a tile | 64 | 64 | bench `test=workload` |
 | Latency | at most 13 cycles | 10 | 10 | every bench run |
 | Coverage | 90% lines and branches | tile 100/100%, top 100/99.0% | tile 100/100%, top 100/99.0% | `signoff` coverage |
-| Mutants | 85% all, 70% control | tile 29 of 30 at release, top 30 of 30 | tile 29 of 30 at release, top 30 of 30 (control 19 of 20) | `signoff` mutants |
+| Mutants | 85% all, 70% control | tile 29 of 30 at release, top 30 of 30 | tile 29 of 30 at release, top 30 of 30 (control 19 of 20 at both levels) | `signoff` mutants |
 | Tile setup / hold | 0 or better | +13.0 ps SS / +4.1 ps FF | +8.0 ps SS / +4.0 ps FF | tile sign-off |
 | Tile views | each arc at the tile's nominal timing within 0.5 ps | 0.00 ps at SS, FF, TT on 1,236 arcs; derates left out: 10.5 ps hold (FF), 23.4 ps setup (SS) | 0.00 ps at SS, FF, TT on 1,236 arcs; derates left out: up to 19.2 ps hold, 26.3 ps setup | `make view-check` |
-| Top setup / hold | 0 or better | +28.7 ps SS / +3.8 ps FF (`shift`) | +9.2 ps SS / +4.4 ps FF (`shift`) | top sign-off |
-| Top slew / capacitance | 0.32 ns / Liberty limit | 0.3152 ns / 15.7 fF of 23.04 | 0.3152 ns / 10.9 fF of 23.04 | top sign-off `electrical` |
-| Port register skew, clk at SS | at most 47.2 ps | 35.2 ps | 32.4 ps | top sign-off `clocks` |
-| Clock slew | at most 60 ps | 33.3 ps (TT) | 153.56 ps (TT) on 4 row pipe pins: fails | top sign-off `clocks` |
+| Top setup / hold | 0 or better | +28.7 ps SS / +3.8 ps FF (`shift`) | +25.0 ps SS / +5.4 ps FF (`func` and `shift`) | top sign-off |
+| Top slew / capacitance | 0.32 ns / Liberty limit | 0.3152 ns / 15.7 fF of 23.04 | 0.3194 ns / 15.0 fF of 23.04 | top sign-off `electrical` |
+| Port register skew, clk at SS | at most 47.2 ps | 35.2 ps | 31.7 ps | top sign-off `clocks` |
+| Clock slew | at most 60 ps | 33.3 ps (TT) | 31.27 ps (TT) | top sign-off `clocks` |
 | Stage 1 from its pin | at most 30 um | 26.2 um after global placement, 26.8 um placed | 26.4 um after global placement, 27.5 um placed | `make top-check` |
 | Tile outline | at most 4,778 um2 | 4,777.6 um2, 61.53% | 4,777.6 um2, 65.26%: own target 62 +/- 1% fails | tile sign-off |
 | Top outline | at most 82,350 um2; own goal 65,000 um2 | 64,995 um2 (222.48 x 292.14 um) | 64,995 um2 (222.48 x 292.14 um) | top sign-off `goals` |
-| Instances | about 197,000 planned | 173,090 (top 14,594, tile 19,812) | 185,032 (top 14,696, tile 21,292) | `scripts/slvt_share.tcl` |
+| Instances | about 197,000 planned | 173,090 (top 14,594, tile 19,812) | 185,066 (top 14,730, tile 21,292) | `scripts/slvt_share.tcl` |
 | SLVT share | at most 32% | 0.43% (tile 0.37%, top 1.08%) | 0.54% (tile 0.49%, top 1.14%) | `scripts/slvt_share.tcl` |
-| IR drop, sum of levels | 2.4% at 1.0x, 3% at 1.25x | VDD 1.101% / 1.376%, VSS 1.750% / 2.187% | VDD 1.150% / 1.437%, VSS 1.692% / 2.115% | `scripts/ir_sum.py` |
-| Top IR drop (share 2.0%) |  | VDD 0.969%, VSS 1.603% at the stage-1 band | VDD 1.023%, VSS 1.553% at the stage-1 band | top sign-off `ir` |
+| IR drop, sum of levels | 2.4% at 1.0x, 3% at 1.25x | VDD 1.101% / 1.376%, VSS 1.750% / 2.187% | VDD 1.195% / 1.493%, VSS 1.698% / 2.123% | `scripts/ir_sum.py` |
+| Top IR drop (share 2.0%) |  | VDD 0.969%, VSS 1.603% at the stage-1 band | VDD 1.068%, VSS 1.559% at the stage-1 band | top sign-off `ir` |
 | Bumps | 45 um checkerboard | 5 x 6, 15 per net | 5 x 6, 15 per net | `flow/rqu_top/bump_sources.tcl` |
-| Power over the workload | reported | tile 13.83 mW, unit 134.27 mW | tile 14.38 mW, unit 138.81 mW | `signoff` power |
+| Power over the workload | reported | tile 13.83 mW, unit 134.27 mW | tile 14.38 mW, unit 138.98 mW | `signoff` power |
 | Scan chains | shift through every chain | all 40 pass | all 40 pass (tile ring chain 326) | `scripts/scan_shift.py` |
 | Flat timing | positive | func (27), shift (43), capture (51) pass, 0 failed | func (27), shift (43), capture (51) pass, 0 failed | `flow/rqu_top/flat_timing.tcl` |
-| Flat hold, stage 1 to tile | positive | +34.9 ps at FF | +41.5 ps at FF | `flow/rqu_top/flat_timing.tcl` |
-| Cells on the drain inputs | reported | 4,118 after the ECO (4,101 port and hold cells after the tree) | 4,213 after the ECO | `scripts/drain_input_cells.tcl` |
+| Flat hold, stage 1 to tile | positive | +34.9 ps at FF | +52.7 ps at FF | `flow/rqu_top/flat_timing.tcl` |
+| Cells on the drain inputs | reported | 4,118 after the ECO (4,101 port and hold cells after the tree) | 4,226 after the ECO | `scripts/drain_input_cells.tcl` |
 | Routing and DRC | no violation | 0 at both levels | 0 at both levels | `signoff` routing and drc |
-| `make signoff` time | inside one session | 5 h 47 min (R6; build 4 h 39 min) | 4 h 30 min (R8; build 3 h 52 min) | `scripts/stage_times.py` |
+| `make signoff` time | inside one session | 5 h 47 min (R6; build 4 h 39 min) | 3 h 5 min (R10; build 2 h 30 min) | `scripts/stage_times.py` |
 
 The SIG_W sizing and the first routed tile are recorded in
 `runs/rqu_tile_synthesis.rst` and `runs/rqu_tile_trial.rst`, runs T1 and T2
@@ -84,7 +84,8 @@ trial build R0 and run R1 in `runs/release_r1.rst`, the release runs R2,
 R3, R5 and R6 in `runs/release_r2.rst` to `runs/release_r6.rst`, the outline
 trials N1 and N2 of the narrower spine in `runs/rqu_top_n1.rst`, ECO 1's
 trial X1 in `runs/eco1_x1.rst` and its vectors in `runs/eco1_vectors.rst`,
-and runs R7 and R8 of release 1.3 in `runs/release_r8.rst`. Every run is
+runs R7 and R8 of release 1.3 in `runs/release_r8.rst`, and runs R9, T5
+and R10 in `runs/release_r10.rst`. Every run is
 listed in `runs/runs.csv`, and the figures that sign-off records in
 `runs/signoff.csv`.
 
@@ -95,7 +96,7 @@ listed in `runs/runs.csv`, and the figures that sign-off records in
 | 1.0 | Full-size RTL, SIG_W 20, die 281.88 x 292.14 um | R2, commit c6dbcd8 | `git checkout c6dbcd8; make signoff RUN=R2` |
 | 1.1 | Same RTL and tile, spine narrowed to 82.08 um, die 64,995 um2, stand-alone hand-off SDC | R6, commit bf1cb71 | `git checkout bf1cb71; make signoff RUN=R6` |
 | 1.2 | Unsigned zero elements (specification, section 5.8) as ECO 1 on release 1.1's databases | trial X1 only, no release run | `git checkout 2b67219; make signoff` (ECO 1 stages in `eco/eco1/`) |
-| 1.3 | Unsigned zero elements in the RTL, and a commit's application whole under either reset (specification, section 3.2) | R8, commit 767dc07 | `git checkout 767dc07; make signoff RUN=R8` |
+| 1.3 | Unsigned zero elements in the RTL, and a commit's application whole under either reset (specification, section 3.2) | R10, commit 80b326f | `git checkout 80b326f; make signoff RUN=R10` |
 
 Each is rebuilt from a clean checkout with `build/` an empty folder. Releases
 1.0 and 1.1 convert with the signed zero elements of specification section
@@ -124,8 +125,8 @@ follows.
 
 | Row | Finding | Covered by | Status |
 |---|---|---|---|
-| C1 | A ring reset alone near a commit's application copies cleared shadows | bench `ring_reset` sweep: 29 of 140 points fail on f530c78, none on 66bf408; R8's sign-off bench and gatesim pass at both levels | closed |
-| C2 | A core reset one edge after the application mixes two configurations | bench `core_reset` sweep: 9 of 140 points fail on f530c78, none on 66bf408; R8's sign-off bench and gatesim pass at both levels | closed |
+| C1 | A ring reset alone near a commit's application copies cleared shadows | bench `ring_reset` sweep: 29 of 140 points fail on f530c78, none on 66bf408; R10's sign-off bench and gatesim pass at both levels | closed |
+| C2 | A core reset one edge after the application mixes two configurations | bench `core_reset` sweep: 9 of 140 points fail on f530c78, none on 66bf408; R10's sign-off bench and gatesim pass at both levels | closed |
 | C3 | The tile bench's commit was a read, so nothing was staged | CI `bench_tile`: tile mutants 50 of 50 with both benches | closed |
 | C4 | A returned commit can still be applied just after a ring reset | interface, section 6.5 | closed |
 | C5 | Any write to COMMIT stages a tile | waivers, SDC comments and documents | closed |
@@ -183,19 +184,22 @@ its own settings changes.
   own check passing, and the hand-off collected from it.
 - Release 1.3's function: unsigned zero elements, and a commit's
   application whole under a reset of either domain (review rows C1 to C6).
+- Release 1.3's layout (R10): both levels SIGNOFF PASS in both modes with
+  `--record` and `--release` from one `make signoff`, and the hand-off
+  collected from it. Every own check passes but the tile's utilization
+  (below).
 - The ECO 1 flow (release 1.2) on trial run X1 at commit 15a7083, kept in
   `eco/eco1/` and run at commit 2b67219.
 
 ## Open
 
-- Release 1.3 is not signed off: R8's top fails `clocks` on 4 pins and the
-  own floorplan check fails on the tile's utilization (`signoff/pending`).
-  The clock fix of commit 9fd80b2 has run only on R8's tree stage
-  database, and one `make signoff` from an empty build folder with it,
-  followed by `--release` on both levels, is the next step. The tile's
-  utilization target of specification section 10.4 has not been derived
-  again for release 1.3's cells.
-- The hand-off in R8's `build/handoff` is marked dirty, because sign-off's
+- The own floorplan check fails on release 1.3's tile: 65.26% utilization
+  against the requirements' 62% (accepted 61 to 63%), listed in
+  `signoff/pending`. The locked die area holds the outline at 69.12 um, so
+  the tile must lose about 100 um2 of cells to reach 63%. Of the 309 um2 that
+  it gains from placement to its ECO, 1,681 hold buffers take 167 um2, most
+  on scan shift paths (848 end on SI pins). No run has tried to reduce them.
+- The hand-off in R10's `build/handoff` is marked dirty, because sign-off's
   `--record` rewrote `runs/signoff.csv` in the clone during the run.
 - The window after a ring reset in which a returned commit can still be
   applied (interface 6.5) is bounded by counting register stages, and its
@@ -213,7 +217,7 @@ its own settings changes.
   and 23.4 ps of setup at SS optimistic); the top's ECO delays tile scan
   inputs under 40 ps of hold, and the flat check times every tile input
   with the derates.
-- The drain inputs carry 4,213 port delay, hold and repair cells (R8; R6:
+- The drain inputs carry 4,226 port delay, hold and repair cells (R10; R6:
   4,118), set by the derates on the clock latency at both ends of the
   specification's budgets.
 - The ECO rounds of both levels fall back from the incremental route to a
@@ -226,7 +230,7 @@ its own settings changes.
   gate whose SE is held at 1. In capture it leaves the SI pins out.
 - A release counts the design's own bench alone, where tile mutants 21 (a
   constant of `rqu_tile_maximum`) and 105 (staging on any COMMIT packet)
-  are not visible at any top-level port (R8: 29 of 30, control 19 of 20).
+  are not visible at any top-level port (R10: 29 of 30, control 19 of 20).
 - ECO 1's files in `eco/eco1/` are not run by CI or `make signoff`; they
   run at commit 2b67219.
 
