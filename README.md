@@ -43,8 +43,8 @@ buffers through repeaters; R10 reads 31.27 ps. The figures of the release
 
 Release 1.2 (ECO 1 on release 1.1's databases) passed sign-off on trial run
 X1 only and had no release run; release 1.3 carries its function in the RTL
-instead. CI passes (9 of 9 on clean clones of 2cc11ea, in 9 min 20 s, and
-of f454d3e, in 18 min beside R8's top build).
+instead. CI passes (9 of 9 on a clean clone of 34d09c6, the commit that
+recorded R10, in 8 min 33 s).
 
 ## Targets and measured figures
 
@@ -146,7 +146,7 @@ placement against early tile views with `signoff run --early`. The function
 lane runs the model tests, the sequencer's tile-count wrap test, the
 four-state reset simulation, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, and the hand-off SDC
-comparison and the hand-off folder on their hand-written cases. It took 9 min 20 s on this machine at commit 2cc11ea.
+comparison and the hand-off folder on their hand-written cases. It took 8 min 33 s on this machine at commit 34d09c6.
 The installed `signoff` command is required: it is the project's sign-off,
 and only SIGNOFF PASS is signed off. OpenROAD-flow-scripts (`$FLOW_HOME`),
 Yosys, OpenROAD, Verilator and Icarus Verilog are required as well, and
