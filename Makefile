@@ -104,12 +104,12 @@ floorplan-check:
 # The tile's views against its own timing at every data input, one corner a
 # session: each arc must give the tile's constraint at nominal delays within
 # 0.5 ps. write_timing_model leaves the derates out, and the top derates the
-# views' delay arcs but not their constraints. That gap may reach the top's
-# scan input hold target less the flow's hold margin, the room that the top's
-# ECO leaves at the tile scan inputs; flat timing checks every tile input
-# with the derates as well.
+# views' delay arcs but not their constraints. That gap may reach the
+# allowance that the top's ECO adds to its hold margin at every tile input
+# (TOP_TILE_HOLD_GAP_PS); flat timing checks every tile input with the
+# derates as well.
 VIEW_CHECK     := build/checks/views
-VIEW_GAP_PS     = $(shell echo $$(( $(TOP_SCAN_INPUT_HOLD_PS) - $(TOP_ECO_SETTLED_PS) )))
+VIEW_GAP_PS     = $(TOP_TILE_HOLD_GAP_PS)
 
 view-check:
 	@mkdir -p $(VIEW_CHECK); failed=0; \

@@ -54,7 +54,7 @@ TOP_INPUTS_cts       := flow/rqu_top/post_cts.tcl flow/rqu_top/clock_leaves.tcl 
 TOP_INPUTS_grt       :=
 TOP_INPUTS_route     :=
 TOP_INPUTS_eco       := flow/scripts/eco_hold.tcl flow/rqu_top/eco_ring_clock.tcl flow/rqu_top/eco_scan_inputs.tcl \
-                        flow/rqu_top/eco_port_clock.tcl
+                        flow/rqu_top/eco_port_clock.tcl flow/rqu_top/eco_tile_allowance.tcl $(TOP_SDC) $(TOP_SDC_COMMON)
 TOP_INPUTS_final     := flow/rqu_top/final_rc.tcl \
                         build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.gds
 TOP_INPUTS_sources   := flow/rqu_top/bump_sources.tcl
@@ -99,10 +99,17 @@ TOP_UPSTREAM_flat      := eco
 # inside the port bound of 47.2 ps (eco_port_clock.tcl, release run R5).
 # Setup is repaired to 5 ps as well: in release run R11 detailed routing
 # left the path from tile 1's scan_out[2] to scan_out[6] 3.8 ps short at SS,
-# behind 183 ps of wire and buffers in the top.
+# behind 183 ps of wire and buffers in the top. The round reads the flow's
+# SDC after sign-off's parasitics, so that its port budgets take sign-off's
+# reference registers.
+# Hold at the tile inputs gets TOP_TILE_HOLD_GAP_PS on top of the margin
+# (eco_tile_allowance.tcl), the bound that the views check holds on what
+# the views leave out of each hold constraint: in R11 the widest gap was
+# 18.2 ps at SS and 11.6 ps at FF.
 TOP_SCAN_INPUT_HOLD_PS := 40
+TOP_TILE_HOLD_GAP_PS   := 20
 TOP_ECO_ARGS := ECO_HOLD_MARGIN=6 ECO_KEEP_PLACED=1 ECO_RING_TARGET_PS=25 ECO_UPSIZE_MISSES=1 \
-                ECO_SCAN_INPUT_HOLD_PS=$(TOP_SCAN_INPUT_HOLD_PS) \
+                ECO_SCAN_INPUT_HOLD_PS=$(TOP_SCAN_INPUT_HOLD_PS) ECO_TILE_HOLD_GAP_PS=$(TOP_TILE_HOLD_GAP_PS) \
                 ECO_PORT_CLOCK_TARGET_PS=30 ECO_PORT_CLOCK_SETUP_PS=10 \
                 ECO_REPAIR_SETUP=1 ECO_SETUP_MARGIN=5
 
@@ -217,6 +224,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key $(TOP_STAMPS)/final.done
 	    ECO_SPEF_SLOW=$(CURDIR)/$$folder/parasitics_run/parasitics/SS.spef \
 	    ECO_SPEF_FAST=$(CURDIR)/$$folder/parasitics_run/parasitics/FF.spef \
 	    ECO_SPEF_TYPICAL=$(CURDIR)/$$folder/parasitics_run/parasitics/TT.spef \
+	    ECO_SDC=$(CURDIR)/$(TOP_SDC) ECO_ALLOWANCE=$(CURDIR)/flow/rqu_top/eco_tile_allowance.tcl \
 	    "$$edits" $(TOP_ECO_ARGS); \
 	  if [ -f $(TOP_ECO_RESULTS)/6_eco_settled ]; then break; fi; \
 	  cp $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_eco_in.odb; \

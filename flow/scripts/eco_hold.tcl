@@ -3,14 +3,49 @@
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_eco_in.odb 6_eco_in.sdc
-set_propagated_clock [all_clocks]
+
+# A level whose SDC sets port budgets against the layout's mean clock
+# arrival (ECO_SDC) reads that SDC only once sign-off's parasitics are in,
+# so that each budget takes the reference register that sign-off takes. The
+# SDC that the flow writes keeps the register chosen on the estimated wires
+# of the route stage: in release run R11 the ECO timed scan_out[6] 6.2 ps
+# better than sign-off, against another register of the drain port.
+set late_sdc [info exists ::env(ECO_SDC)]
+if { $late_sdc } {
+  close [open $::env(RESULTS_DIR)/6_eco_none.sdc w]
+  load_design 6_eco_in.odb 6_eco_none.sdc
+} else {
+  load_design 6_eco_in.odb 6_eco_in.sdc
+  set_propagated_clock [all_clocks]
+}
 
 # Sign-off's own extraction, one file a corner
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 if { [info exists ::env(ECO_SPEF_TYPICAL)] } {
   read_spef -corner typical $::env(ECO_SPEF_TYPICAL)
+}
+if { $late_sdc } {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# A level's own allowance on the timing that hold repair and the settling
+# test read (ECO_ALLOWANCE), applied once: in the first round after the
+# level's edits, which are made on the plain timing, and in a later round
+# ahead of the settling test. It is taken off before the SDC is written.
+proc ::eco_apply_allowance { } {
+  if { [info exists ::env(ECO_ALLOWANCE)] && ![info exists ::eco_allowance_applied] } {
+    source $::env(ECO_ALLOWANCE)
+    set ::eco_allowance_applied 1
+  }
+}
+proc ::eco_write_sdc { file } {
+  if { [info exists ::eco_allowance_applied] } {
+    eco_allowance_remove
+  }
+  orfs_write_sdc $file
 }
 utl::info FLW 960 "Before the ECO: hold [worst_slack -min -corner fast] ps at FF, setup [worst_slack -max -corner slow] ps at SS."
 
@@ -21,13 +56,16 @@ utl::info FLW 960 "Before the ECO: hold [worst_slack -min -corner fast] ps at FF
 set repair_setup [expr { [info exists ::env(ECO_REPAIR_SETUP)] && $::env(ECO_REPAIR_SETUP) }]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
+if { [info exists ::env(ECO_SETTLED_PS)] } {
+  eco_apply_allowance
+}
 set setup_met   [expr { !$repair_setup || [worst_slack -max] >= 0 }]
 utl::info FLW 966 "Before the ECO: $slew_misses slew and $cap_misses capacitance misses."
 if { [info exists ::env(ECO_SETTLED_PS)] && [worst_slack -min] >= $::env(ECO_SETTLED_PS)
      && $slew_misses == 0 && $cap_misses == 0 && $setup_met } {
   utl::info FLW 965 "Hold [worst_slack -min] ps at every corner meets $::env(ECO_SETTLED_PS) ps with no slew or capacitance miss and setup [worst_slack -max] ps, so this round changes nothing."
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  eco_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   close [open $::env(RESULTS_DIR)/6_eco_settled w]
   exit
 }
@@ -51,6 +89,8 @@ if { [info exists ::env(ECO_EDITS)] } {
     source $edits
   }
 }
+
+eco_apply_allowance
 
 # The margins cover the gap between the estimate of new wires and
 # sign-off's extraction.
@@ -295,11 +335,12 @@ if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
 
-utl::info FLW 962 "After the ECO: hold [worst_slack -min -corner fast] ps at FF, setup [worst_slack -max -corner slow] ps at SS."
+set allowance [expr { [info exists ::eco_allowance_applied] ? ", with the level's allowance" : "" }]
+utl::info FLW 962 "After the ECO: hold [worst_slack -min -corner fast] ps at FF$allowance, setup [worst_slack -max -corner slow] ps at SS."
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+eco_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
