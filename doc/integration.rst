@@ -272,5 +272,7 @@ tile through its views, the tile's inputs therefore read up to 5% of the
 tile's clock latency and input path optimistic, the gap that
 ``make view-check`` prints for each corner; keep that much margin at the
 tile inputs, or time the tile flat. ``rqu_top`` does both: its ECO stage
-delays every tile scan input whose hold at FF is under 40 ps, and the flat
-timing check times every tile input with the derates.
+repairs hold at every tile input to its 6 ps margin plus a 20 ps allowance
+for the derates, which ``make view-check`` bounds, and delays every tile
+scan input whose hold at FF is under 40 ps; the flat timing check times
+every tile input with the derates.

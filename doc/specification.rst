@@ -711,8 +711,9 @@ Hold inside the tile is repaired to 3 ps at the tree stage and to 2 ps
 after routing, on sign-off's extraction. The flat top reads the hold inside
 each tile within 0.1 ps of the tile's own figure (run R10), so the tile
 keeps no allowance for the top inside. Paths into the tile's inputs are
-repaired at the top on the tile's view, and the flat check times them with
-the derates. The port budgets of the tile and the
+repaired at the top on the tile's view, with a 20 ps hold allowance for the
+derates that the view leaves out, and the flat check times them with the
+derates. The port budgets of the tile and the
 margins between the levels are derived in the constraints document (RQU
 Requantization Unit: Constraints).
 
