@@ -53,7 +53,7 @@ TOP_INPUTS_place     := flow/scripts/place_repair.tcl flow/scripts/place_reports
 TOP_INPUTS_cts       := flow/rqu_top/post_cts.tcl flow/rqu_top/clock_leaves.tcl flow/scripts/cts_repair.tcl $(TOP_SDC) $(TOP_SDC_COMMON)
 TOP_INPUTS_grt       :=
 TOP_INPUTS_route     :=
-TOP_INPUTS_eco       := flow/scripts/eco_hold.tcl flow/rqu_top/eco_ring_clock.tcl flow/rqu_top/eco_scan_inputs.tcl \
+TOP_INPUTS_eco       := flow/scripts/eco_hold.tcl flow/rqu_top/eco_tile_clock.tcl flow/rqu_top/eco_ring_clock.tcl flow/rqu_top/eco_scan_inputs.tcl \
                         flow/rqu_top/eco_port_clock.tcl flow/rqu_top/eco_tile_allowance.tcl $(TOP_SDC) $(TOP_SDC_COMMON)
 TOP_INPUTS_final     := flow/rqu_top/final_rc.tcl \
                         build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.gds
@@ -102,6 +102,11 @@ TOP_UPSTREAM_flat      := eco
 # behind 183 ps of wire and buffers in the top. The round reads the flow's
 # SDC after sign-off's parasitics, so that its port budgets take sign-off's
 # reference registers.
+# A tile whose data inputs miss the hold margin before any repair has the
+# buffer at its clk pin moved one stage up the tree first, while its outputs
+# keep the margin and its inputs 20 ps of setup (eco_tile_clock.tcl); in R11
+# tile 1's pin was reached 71 ps after its leaf buffer, and hold cells for
+# its inputs would have gone into the crowded drain port slice beside it.
 # Hold at the tile inputs gets TOP_TILE_HOLD_GAP_PS on top of the margin
 # (eco_tile_allowance.tcl), the bound that the views check holds on what
 # the views leave out of each hold constraint: in R11 the widest gap was
@@ -111,6 +116,7 @@ TOP_TILE_HOLD_GAP_PS   := 20
 TOP_ECO_ARGS := ECO_HOLD_MARGIN=6 ECO_KEEP_PLACED=1 ECO_RING_TARGET_PS=25 ECO_UPSIZE_MISSES=1 \
                 ECO_SCAN_INPUT_HOLD_PS=$(TOP_SCAN_INPUT_HOLD_PS) ECO_TILE_HOLD_GAP_PS=$(TOP_TILE_HOLD_GAP_PS) \
                 ECO_PORT_CLOCK_TARGET_PS=30 ECO_PORT_CLOCK_SETUP_PS=10 \
+                ECO_TILE_CLOCK_HOLD_PS=6 ECO_TILE_CLOCK_SETUP_PS=20 \
                 ECO_REPAIR_SETUP=1 ECO_SETUP_MARGIN=5
 
 # Rounds of the ECO loop, and the hold at every corner that ends it early,
@@ -216,7 +222,8 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key $(TOP_STAMPS)/final.done
 	  signoff run signoff/rqu_top.toml --only parasitics -D top_result=$$folder \
 	    --out $$folder/parasitics_run; \
 	  if [ $$round = 1 ]; then \
-	    edits="ECO_EDITS=$(CURDIR)/flow/rqu_top/eco_ring_clock.tcl $(CURDIR)/flow/rqu_top/eco_port_clock.tcl \
+	    edits="ECO_EDITS=$(CURDIR)/flow/rqu_top/eco_tile_clock.tcl $(CURDIR)/flow/rqu_top/eco_ring_clock.tcl \
+	      $(CURDIR)/flow/rqu_top/eco_port_clock.tcl \
 	      $(CURDIR)/flow/rqu_top/eco_scan_inputs.tcl"; \
 	  else edits=ECO_SETTLED_PS=$(TOP_ECO_SETTLED_PS); fi; \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FLOW_VARIANT=eco run \
