@@ -105,11 +105,10 @@ floorplan-check:
 # session: each arc must give the tile's constraint at nominal delays within
 # 0.5 ps. write_timing_model leaves the derates out, and the top derates the
 # views' delay arcs but not their constraints. That gap may reach the
-# allowance that the top's ECO adds to its hold margin at every tile input
-# (TOP_TILE_HOLD_GAP_PS); flat timing checks every tile input with the
-# derates as well.
+# allowance that the top's ECO adds to its hold and setup margins at every
+# tile input (TOP_TILE_HOLD_GAP_PS, TOP_TILE_SETUP_GAP_PS); flat timing
+# checks every tile input with the derates as well.
 VIEW_CHECK     := build/checks/views
-VIEW_GAP_PS     = $(TOP_TILE_HOLD_GAP_PS)
 
 view-check:
 	@mkdir -p $(VIEW_CHECK); failed=0; \
@@ -124,7 +123,8 @@ view-check:
 	    echo "FAIL  $$label/run  no timing, see $(VIEW_CHECK)/$$name.log"; failed=1; continue; \
 	  fi; \
 	  python3 scripts/view_check.py --view $(TILE_VIEWS)/rqu_tile_$$name.lib \
-	    --timing $(VIEW_CHECK)/$$name.tsv --corner $$label --optimism-ps $(VIEW_GAP_PS) || failed=1; \
+	    --timing $(VIEW_CHECK)/$$name.tsv --corner $$label \
+	    --hold-optimism-ps $(TOP_TILE_HOLD_GAP_PS) --setup-optimism-ps $(TOP_TILE_SETUP_GAP_PS) || failed=1; \
 	done; exit $$failed
 
 # The own checks on failing inputs

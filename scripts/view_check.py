@@ -7,7 +7,7 @@ of every input, clock, check and edge within the tolerance, and hold an arc
 for each and no other. The gap between the derated figure and the view is how
 far the view reads the tile optimistically when it is timed at the top, where
 the top derates the view's delay arcs but not its constraints; it is printed
-for each check, and fails only where it passes the bound given.
+for each check, and fails only where it passes the bound given for that check.
 
 Prints one PASS or FAIL line for each item and exits 1 on any FAIL.
 """
@@ -68,8 +68,10 @@ def main():
     parser.add_argument("--timing", required=True, help="view_check.tcl output of the same corner")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--tolerance-ps", type=float, default=0.5)
-    parser.add_argument("--optimism-ps", type=float, required=True,
-                        help="bound on the derated figure less the view's")
+    parser.add_argument("--hold-optimism-ps", type=float, required=True,
+                        help="bound on the derated hold figure less the view's")
+    parser.add_argument("--setup-optimism-ps", type=float, required=True,
+                        help="bound on the derated setup figure less the view's")
     args = parser.parse_args()
 
     failures = 0
@@ -109,9 +111,10 @@ def main():
         keys = [key for key in keys if key in derated]
         worst = max(keys, key=lambda key: derated[key] - view[key])
         optimism = derated[worst] - view[worst]
-        item(f"{check}_derate_gap", optimism <= args.optimism_ps,
+        bound = args.hold_optimism_ps if check == "hold" else args.setup_optimism_ps
+        item(f"{check}_derate_gap", optimism <= bound,
              f"view under the derated figure by at most {optimism:.2f} ps at {' '.join(worst)} "
-             f"(derated {derated[worst]:.2f}, view {view[worst]:.2f}, at most {args.optimism_ps} ps)")
+             f"(derated {derated[worst]:.2f}, view {view[worst]:.2f}, at most {bound} ps)")
 
     return 1 if failures else 0
 

@@ -10,18 +10,20 @@
 # the path from the drain port into drn_data[90] of tile 1 at +6 ps of hold
 # on the view, and flat timing read -1.9 ps at FF.
 #
-# For the ECO alone, the tiles' clock pins get the clock's hold uncertainty
-# plus ECO_TILE_HOLD_GAP_PS, the bound on that gap that the views check
-# holds for every tile input, clock, check and corner. Hold repair and the
-# settling test of a round then give every tile input the flow's margin on
-# flat timing. A pin's uncertainty replaces its clock's, so the clock's own
-# setup and hold uncertainty are read back first as the change in slack at
-# the tile inputs with the pins' uncertainty at zero. Every tile input is
-# then checked to lose exactly the allowance in hold and nothing in setup.
+# For the ECO alone, the tiles' clock pins get the clock's hold and setup
+# uncertainty plus ECO_TILE_HOLD_GAP_PS and ECO_TILE_SETUP_GAP_PS, the
+# bounds on those gaps that the views check holds for every tile input,
+# clock and corner. Repair and the settling test of a round then give every
+# tile input the flow's margins on flat timing. A pin's uncertainty
+# replaces its clock's, so the clock's own setup and hold uncertainty are
+# read back first as the change in slack at the tile inputs with the pins'
+# uncertainty at zero. Every tile input is then checked to lose exactly the
+# allowances.
 # eco_hold.tcl takes the allowance off (eco_allowance_remove) before it
 # writes the SDC.
 
-set gap_ps [expr { double($::env(ECO_TILE_HOLD_GAP_PS)) }]
+set gap_ps       [expr { double($::env(ECO_TILE_HOLD_GAP_PS)) }]
+set setup_gap_ps [expr { double($::env(ECO_TILE_SETUP_GAP_PS)) }]
 
 set tiles [get_cells -filter "ref_name == rqu_tile" *]
 if { [llength $tiles] == 0 } {
@@ -84,17 +86,19 @@ set_clock_uncertainty -hold  0 $::eco_allowance_pins
 set hold_clock  [tile_input_shift $hold_before  [tile_input_slacks $inputs min] min]
 set setup_clock [tile_input_shift $setup_before [tile_input_slacks $inputs max] max]
 
-set_clock_uncertainty -setup $setup_clock $::eco_allowance_pins
+set_clock_uncertainty -setup [expr { $setup_clock + $setup_gap_ps }] $::eco_allowance_pins
 set_clock_uncertainty -hold  [expr { $hold_clock + $gap_ps }] $::eco_allowance_pins
 set hold_change  [tile_input_shift $hold_before  [tile_input_slacks $inputs min] min]
 set setup_change [tile_input_shift $setup_before [tile_input_slacks $inputs max] max]
-if { abs($hold_change + $gap_ps) > 0.01 || abs($setup_change) > 0.01 } {
-  utl::error FLW 991 [format "eco_tile_allowance: the tile inputs changed by %.3f ps of hold and %.3f ps of setup, not by %.3f and 0." \
-    $hold_change $setup_change [expr { -$gap_ps }]]
+if { abs($hold_change + $gap_ps) > 0.01 || abs($setup_change + $setup_gap_ps) > 0.01 } {
+  utl::error FLW 991 [format "eco_tile_allowance: the tile inputs changed by %.3f ps of hold and %.3f ps of setup, not by %.3f and %.3f." \
+    $hold_change $setup_change [expr { -$gap_ps }] [expr { -$setup_gap_ps }]]
 }
-utl::info FLW 992 [format "eco_tile_allowance: %d tile clock pins take %.1f ps of hold uncertainty (%.1f ps of the clock's and %.1f ps of allowance) and keep %.1f ps of setup uncertainty; the worst hold of %d timed tile inputs at FF is %.1f ps on the view, %.1f ps with the allowance." \
-  [llength $::eco_allowance_pins] [expr { $hold_clock + $gap_ps }] $hold_clock $gap_ps $setup_clock \
-  [dict size $hold_before] [set worst [tcl::mathfunc::min {*}[dict values $hold_before]]] [expr { $worst - $gap_ps }]]
+utl::info FLW 992 [format "eco_tile_allowance: %d tile clock pins take %.1f ps of hold uncertainty (%.1f ps of the clock's and %.1f ps of allowance) and %.1f ps of setup uncertainty (%.1f and %.1f); the worst hold of %d timed tile inputs at FF is %.1f ps on the view, %.1f ps with the allowance, and their worst setup at SS %.1f ps, %.1f ps with it." \
+  [llength $::eco_allowance_pins] [expr { $hold_clock + $gap_ps }] $hold_clock $gap_ps \
+  [expr { $setup_clock + $setup_gap_ps }] $setup_clock $setup_gap_ps \
+  [dict size $hold_before] [set worst [tcl::mathfunc::min {*}[dict values $hold_before]]] [expr { $worst - $gap_ps }] \
+  [set worst_setup [tcl::mathfunc::min {*}[dict values $setup_before]]] [expr { $worst_setup - $setup_gap_ps }]]
 
 proc ::eco_allowance_remove { } {
   unset_clock_uncertainty -setup -hold $::eco_allowance_pins

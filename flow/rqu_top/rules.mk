@@ -107,14 +107,17 @@ TOP_UPSTREAM_flat      := eco
 # keep the margin and its inputs 20 ps of setup (eco_tile_clock.tcl); in R11
 # tile 1's pin was reached 71 ps after its leaf buffer, and hold cells for
 # its inputs would have gone into the crowded drain port slice beside it.
-# Hold at the tile inputs gets TOP_TILE_HOLD_GAP_PS on top of the margin
-# (eco_tile_allowance.tcl), the bound that the views check holds on what
-# the views leave out of each hold constraint: in R11 the widest gap was
-# 18.2 ps at SS and 11.6 ps at FF.
+# Hold and setup at the tile inputs get TOP_TILE_HOLD_GAP_PS and
+# TOP_TILE_SETUP_GAP_PS on top of the margins (eco_tile_allowance.tcl), the
+# bounds that the views check holds on what the views leave out of each
+# constraint: in R11 and R14 the widest gaps were 18.2 ps of hold and
+# 25.2 ps of setup, both at SS.
 TOP_SCAN_INPUT_HOLD_PS := 40
 TOP_TILE_HOLD_GAP_PS   := 20
+TOP_TILE_SETUP_GAP_PS  := 30
 TOP_ECO_ARGS := ECO_HOLD_MARGIN=6 ECO_KEEP_PLACED=1 ECO_RING_TARGET_PS=25 ECO_UPSIZE_MISSES=1 \
                 ECO_SCAN_INPUT_HOLD_PS=$(TOP_SCAN_INPUT_HOLD_PS) ECO_TILE_HOLD_GAP_PS=$(TOP_TILE_HOLD_GAP_PS) \
+                ECO_TILE_SETUP_GAP_PS=$(TOP_TILE_SETUP_GAP_PS) \
                 ECO_PORT_CLOCK_TARGET_PS=30 ECO_PORT_CLOCK_SETUP_PS=10 \
                 ECO_TILE_CLOCK_HOLD_PS=6 ECO_TILE_CLOCK_SETUP_PS=20 \
                 ECO_REPAIR_SETUP=1 ECO_SETUP_MARGIN=5

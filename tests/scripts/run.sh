@@ -324,8 +324,9 @@ fi
 # =============================================================================
 
 # The tile's fast view against its own timing, then the same view with the
-# pin of scan_in[0] renamed (arcs without timing) and with its hold
-# constraints 1,000 ps higher (arcs that give another figure)
+# pin of scan_in[0] renamed (arcs without timing), with its hold
+# constraints 1,000 ps higher (arcs that give another figure) and with them
+# negated (a view more optimistic than the derated figure by their double)
 if [[ " $groups " == *" views "* ]]; then
   views=build/rqu_tile/views
   tile_final=build/rqu_tile/flow/results/asap7/rqu_tile/eco/6_final.odb
@@ -336,7 +337,8 @@ if [[ " $groups " == *" views "* ]]; then
          VIEW_SDC="$PWD/constraints/rqu_tile_flow.sdc" VIEW_ODB="$PWD/$tile_final" \
          VIEW_SPEF="$PWD/$views/rqu_tile_fast.spef" VIEW_CHECK_OUT="$PWD/$out/views_fast.tsv" \
          >"$out/views_timing.log" 2>&1; then
-      view_run=(python3 scripts/view_check.py --timing "$out/views_fast.tsv" --corner FF --optimism-ps 35)
+      view_run=(python3 scripts/view_check.py --timing "$out/views_fast.tsv" --corner FF
+                --hold-optimism-ps 20 --setup-optimism-ps 30)
       expect_pass views_fast "${view_run[@]}" --view "$views/rqu_tile_fast.lib"
 
       sed -f tests/cases/view_rename_pin.sed "$views/rqu_tile_fast.lib" >"$out/view_rename_pin.lib"
@@ -344,6 +346,9 @@ if [[ " $groups " == *" views "* ]]; then
 
       sed -f tests/cases/view_raise_constraint.sed "$views/rqu_tile_fast.lib" >"$out/view_raise_constraint.lib"
       expect_fail views_raise_constraint FF/hold_nominal "${view_run[@]}" --view "$out/view_raise_constraint.lib"
+
+      sed -f tests/cases/view_negate_constraint.sed "$views/rqu_tile_fast.lib" >"$out/view_negate_constraint.lib"
+      expect_fail views_negate_constraint FF/hold_derate_gap "${view_run[@]}" --view "$out/view_negate_constraint.lib"
     else
       result fail views_fast "no timing, see $out/views_timing.log"
     fi
