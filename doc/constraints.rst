@@ -274,26 +274,25 @@ their source latency to 0, so that each arc starts at the clock port.
 launch at its clock port, with the derates and without them, and compares
 each setup and hold arc of the three views with it: every arc must give the
 nominal figure within 0.5 ps, and the derated figure may exceed the view by
-at most 20 ps, the hold allowance of the top's ECO at the tile inputs
-(``TOP_TILE_HOLD_GAP_PS``). On R11's tile the widest hold gap is 11.6 ps at
-FF and 18.2 ps at SS.
+at most the allowance that the top's ECO adds at the tile inputs: 20 ps of
+hold (``TOP_TILE_HOLD_GAP_PS``) and 30 ps of setup
+(``TOP_TILE_SETUP_GAP_PS``). On the tile of runs R11 and R14 the widest
+gaps are 18.2 ps of hold and 25.2 ps of setup, both at SS.
 
-While the top's ECO repairs hold, the hold uncertainty at the tiles' clock
-pins is the clock's 8 ps plus that allowance
-(``flow/rqu_top/eco_tile_allowance.tcl``), so that hold repair and the test
-that ends the ECO loop give every tile input the flow's margin with the
+While the top's ECO repairs, the uncertainty at the tiles' clock pins is
+the clock's (8 ps of hold, 28 ps of setup) plus those allowances
+(``flow/rqu_top/eco_tile_allowance.tcl``; the setup allowance from commit
+9cefcd1, after run R14), so that repair and the test that
+ends the ECO loop give every tile input the flow's margins with the
 derates. The script reads the clock's own uncertainty back from the slack
 at the tile inputs, checks that each input then loses exactly the
-allowance in hold and nothing in setup, and takes it off before the SDC is
-written; sign-off's constraints do not have it. In R11, without it, the
-ECO left the tile inputs at 6.0 ps of hold at FF at worst on the views,
-and flat timing read -1.9 ps from the drain port into ``drn_data[90]`` of
-tile 1. Setup has
-no allowance: the views leave out up to 25.2 ps of it at SS, and the flat
-check of R11 reads at least 185.6 ps of setup at SS on the paths into the
-tiles. The ECO stage also delays each tile scan input whose hold at FF on
-the view is under 40 ps, and the flat timing check times every tile input
-with the derates after the ECO.
+allowances, and takes them off before the SDC is written; sign-off's
+constraints do not have them. In R11, without them, the ECO left the tile
+inputs at 6.0 ps of hold at FF at worst on the views, and flat timing read
+-1.9 ps from the drain port into ``drn_data[90]`` of tile 1. The ECO stage
+also delays each tile scan input whose hold at FF on the view is under
+40 ps, and the flat timing check times every tile input with the derates
+after the ECO.
 
 7. Crossings and Asynchronous Inputs
 ====================================

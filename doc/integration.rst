@@ -26,17 +26,18 @@ Interface), budgets and exceptions in the constraints document (RQU
 Requantization Unit: Constraints), and the grid in the power grid note (RQU
 Requantization Unit: Power Grid).
 
-Figures are from release run R10 of release 1.3 (``runs/release_r10.rst``),
-one ``make signoff RUN=R10`` at commit 80b326f from an empty build folder.
-Its manifest names run R10 and that commit, and lists ``runs/signoff.csv``,
-which sign-off's ``--record`` rewrote during the run, as the only changed
-file. In R10 both levels give SIGNOFF PASS, with ``--record`` and with
-``--release``. The project's floorplan check fails on that tile's
-utilization, 65.26% against 61 to 63%. The tile of the current flow
-(run R11, ``runs/release_r11.rst``) is 62.05% full and has a smaller clock
-tree, so its views differ from R10's, and no release run has yet signed
-off a top level on it. Figures that rest on the tile's abstract or timing
-model are marked as estimates.
+The hand-off is that of release run R14 of release 1.3
+(``runs/release_r14.rst``), one ``make signoff RUN=R14`` at commit da14a51
+from an empty build folder. Its manifest names run R14 and that commit,
+and lists ``runs/signoff.csv``, which sign-off's ``--record`` rewrote during
+the run, as the only changed file. In R14 both levels give SIGNOFF PASS,
+with ``--record`` and with ``--release``, the tile is 62.05% full, and
+every own check passes but the views check's setup items, whose bound was
+20 ps at that commit (section 7.2). Figures marked R14 are from that run.
+The other figures are from release run R10 (commit 80b326f,
+``runs/release_r10.rst``), whose tile was 65.26% full and had a larger
+clock tree, and were not measured again on R14. Figures that rest on the
+tile's abstract or timing model are marked as estimates.
 
 2. Clocks
 =========
@@ -59,8 +60,8 @@ Clock port    Period  Pin edge   Mode   Source and path inside
 
 In test, the top brings ``scan_clk`` to the ``clk`` and ``ring_clk`` pins
 of each tile within 60 ps of each other (constraints document, section 3.2).
-The flat check of run R10 measured +25.1 ps at most (tile 1, SS, with
-``clk`` later than ``ring_clk``) and -27.6 ps at least (tile 7, SS).
+The flat check of run R14 measured +28.9 ps at most (tile 3, SS, with
+``clk`` later than ``ring_clk``) and -7.5 ps at least (tile 0, SS).
 
 3. Resets
 =========
@@ -264,7 +265,7 @@ The tile views are written from the tile database after its hold ECO, the
 database that its GDS and netlist come from, one corner a session. The view
 script reads the tile's extraction back into the timer before it writes
 them, and ``make view-check`` compares them arc by arc with the tile's own
-timing. The hand-off of run R10 takes them with no reason in its manifest.
+timing. The hand-off of run R14 takes them with no reason in its manifest.
 
 The views are nominal: they leave out the derates, and a top derates their
 delay arcs but not their setup and hold constraints. Where a chip times the
@@ -272,7 +273,8 @@ tile through its views, the tile's inputs therefore read up to 5% of the
 tile's clock latency and input path optimistic, the gap that
 ``make view-check`` prints for each corner; keep that much margin at the
 tile inputs, or time the tile flat. ``rqu_top`` does both: its ECO stage
-repairs hold at every tile input to its 6 ps margin plus a 20 ps allowance
-for the derates, which ``make view-check`` bounds, and delays every tile
-scan input whose hold at FF is under 40 ps; the flat timing check times
-every tile input with the derates.
+repairs every tile input to its margins plus an allowance for the derates
+(20 ps of hold, and 30 ps of setup from commit 9cefcd1, after R14), which
+``make view-check`` bounds, and
+delays every tile scan input whose hold at FF is under 40 ps; the flat
+timing check times every tile input with the derates.

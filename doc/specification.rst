@@ -703,7 +703,12 @@ The drain port path has 943 - 425 = 518 ps before uncertainty, so stage 1
 must sit within about 30 um of its pins. The write port path has 473 ps after
 the register. The tile's insertion delay is planned near 150 ps, and the top's
 tree balances the tiles' clock pins, using the latency in the tile's timing
-view, against the spine registers. The tile's tree is built from BUFx4f to
+view, against the spine registers. Where the tree still reaches a tile's
+clk pin so late that the tile's data inputs miss the hold margin before
+repair, the top's ECO moves the buffer at that pin one stage up the tree,
+while the tile's outputs keep their hold and its inputs their setup; in
+run R14 this moves tile 1's buffer, which the tree fed 110 um from its
+leaf buffer. The tile's tree is built from BUFx4f to
 BUFx12f, with BUFx6f leaf buffers, a BUFx12f root and no dummy loads. At
 its tree stage in run R11 the sink latencies at SS are 147 to 191 ps.
 
@@ -711,9 +716,9 @@ Hold inside the tile is repaired to 3 ps at the tree stage and to 2 ps
 after routing, on sign-off's extraction. The flat top reads the hold inside
 each tile within 0.1 ps of the tile's own figure (run R10), so the tile
 keeps no allowance for the top inside. Paths into the tile's inputs are
-repaired at the top on the tile's view, with a 20 ps hold allowance for the
-derates that the view leaves out, and the flat check times them with the
-derates. The port budgets of the tile and the
+repaired at the top on the tile's view, with allowances of 20 ps of hold
+and 30 ps of setup (from commit 9cefcd1, after run R14) for the derates
+that the view leaves out, and the flat check times them with the derates. The port budgets of the tile and the
 margins between the levels are derived in the constraints document (RQU
 Requantization Unit: Constraints).
 

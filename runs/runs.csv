@@ -79,3 +79,9 @@ A9-tile,rqu_tile,2fb9415,cts,0.1,0.0,5.0,,,17576,2501.7,56.28,flat synthesis (20
 R11-tile,rqu_tile,f5a48d4,signoff,13.6,0.0,2.1,0,0,20423,2760.5,62.05,release run after the tile's tree and hold margins (a3d9332); ECO settled in round 2 with no full reroute; SIGNOFF PASS with --record (27) and --release (28); floorplan check passes; runs/release_r11.rst
 R11-top,rqu_top,f5a48d4,eco signoff,-10.8,,6.0,0,0,14861,2233.9,,release run; ECO three rounds repaired hold only and ended with setup -4.6 ps on its own timing; SIGNOFF FAIL on slack alone (scan_out[6] -10.8 ps and the drain port control gate enable -4.2 ps at SS); flat func hold -1.9 ps from stage 1 into tile 1; runs/release_r11.rst
 T6-top,rqu_top,cb33e1e,eco,,,,,,,,,R11's routed top through the ECO that repairs setup, with the setup margin raised to 15 ps in the trial's clone, on 6 threads; stopped in round 1's route at 05:03; runs/release_r11.rst
+R12-top,rqu_top,cb33e1e,eco,,,,,,,,,release run; tile as R11; top ECO round 1 repaired setup on 2 endpoints and round 2 read +16.1 ps on a fresh extraction; stopped at 06:26 in round 2's detailed route when the session ended; no sign-off; runs/release_r14.rst
+R13,rqu_tile,240854e,route,,,,,,,,,release run of the commit that re-reads the flow SDC and adds the tile-input hold allowance; stopped at about 07:30 in the tile's detailed route once T7 showed the allowance's repair broke routing; runs/release_r14.rst
+T7-top,rqu_top,240854e,eco,-511.5,,5.3,,,,,,R11's routed top through the ECO of 240854e on 8 threads; round 1 added 340 cells (HB4xp67 on tile 1's drain inputs legalized 8 to 10 um from their drivers); round 2's extraction read 41 slew misses up to 1.31 ns and setup -511 ps at SS; stopped at 07:33; runs/release_r14.rst
+T8-top,rqu_top,da14a51,eco signoff,24.3,,5.4,,,,,,R11's routed top through the ECO of da14a51 on 8 threads; tile 1's clk pin buffer moved up the tree; rounds added 58 and 5 cells and round 3 settled (53 min); sign-off timing group alone 8 of 8 passed; flat check func/shift/capture pass; runs/release_r14.rst
+R14-tile,rqu_tile,da14a51,signoff,13.6,0.0,2.1,0,0,20423,2760.5,62.05,release run; tile equal to R11's; SIGNOFF PASS with --record (27) and --release (28); floorplan check passes; runs/release_r14.rst
+R14-top,rqu_top,da14a51,eco signoff,24.3,,5.4,0,0,14781,2225.7,,release run; ECO moved tile 1's clk pin buffer up the tree and settled in round 3 (as T8); SIGNOFF PASS with --record (29) and --release (30); flat check passes in func/shift/capture; views check fails its setup derate-gap items at SS and TT against 20 ps (bound split in 9cefcd1); runs/release_r14.rst

@@ -3,19 +3,19 @@ rqu_tile,bench_drain_cycles,64
 rqu_tile,bench_latency_cycles,10
 rqu_tile,bench_workload_end_ns,1376.31
 rqu_tile,bench_workload_start_ns,411.62
-rqu_tile,cell_area_um2,2904.34
+rqu_tile,cell_area_um2,2760.52
 rqu_tile,core_area_um2,4483.64
 rqu_tile,die_area_um2,4777.57
 rqu_tile,excepted_endpoints,260
 rqu_tile,exceptions,4
-rqu_tile,hold_slack_ns,0.004009
+rqu_tile,hold_slack_ns,0.002074
 rqu_tile,max_delays_ns,0.943
 rqu_tile,period_ns,0.943
-rqu_tile,power_mw,14.3767
-rqu_tile,setup_slack_ns,0.00796
+rqu_tile,power_mw,12.4532
+rqu_tile,setup_slack_ns,0.013624
 rqu_tile,synth_cells,19389
 rqu_tile,timed_endpoints,10246
-rqu_tile,wire_length_um,72382.4
+rqu_tile,wire_length_um,70925
 rqu_tile_eco1,bench_drain_cycles,64
 rqu_tile_eco1,bench_latency_cycles,10
 rqu_tile_eco1,bench_workload_end_ns,1376.31
@@ -37,19 +37,19 @@ rqu_top,bench_drain_cycles,64
 rqu_top,bench_latency_cycles,10
 rqu_top,bench_workload_end_ns,1376.31
 rqu_top,bench_workload_start_ns,411.62
-rqu_top,cell_area_um2,2233.83
+rqu_top,cell_area_um2,2225.71
 rqu_top,core_area_um2,63888.4
 rqu_top,die_area_um2,64995.3
 rqu_top,excepted_endpoints,56
 rqu_top,exceptions,10
-rqu_top,hold_slack_ns,0.005373
+rqu_top,hold_slack_ns,0.005428
 rqu_top,max_delays_ns,0.943
 rqu_top,period_ns,0.943
-rqu_top,power_mw,138.976
-rqu_top,setup_slack_ns,0.025004
+rqu_top,power_mw,123.242
+rqu_top,setup_slack_ns,0.024326
 rqu_top,synth_cells,7805
 rqu_top,timed_endpoints,17876
-rqu_top,wire_length_um,531068
+rqu_top,wire_length_um,531658
 rqu_top_eco1,bench_drain_cycles,64
 rqu_top_eco1,bench_latency_cycles,10
 rqu_top_eco1,bench_workload_end_ns,1376.31
