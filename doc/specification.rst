@@ -767,7 +767,7 @@ this needs a core of 4,473 um2. The core side is rounded up to 248 rows of
 The outline is held at that side: the sign-off limit of the tile's die area
 is 4,778 um2, which is this outline. ``scripts/floorplan_check.tcl`` holds
 the final tile to 62 +/- 1%. Release 1.3's RTL (section 11) has 2,496
-flip-flops against 2,366, and its routed tile (run R11) has 2,782.3 um2 of
+flip-flops against 2,366, and its routed tile (runs R11 and R14) has 2,782.3 um2 of
 placed cells with the taps, 62.05% of the core.
 
 The mapping of the lane modules is not stable. ABC's result depends on the
