@@ -1,17 +1,17 @@
 ..
    ============================================================================
-   release_r14.rst : The end of R12, trials T7 and T8, and release run R14
+   release_r14.rst : The end of R12, trials T7 to T9, and release run R14
    ============================================================================
 
-=================================================
-Release Runs R12 to R14 and Trials T7 and T8
-=================================================
+=============================================
+Release Runs R12 to R14 and Trials T7 to T9
+=============================================
 
 R11's top failed sign-off on two setup paths at SS and the flat check on one
 hold path into tile 1 (``runs/release_r11.rst``). This record gives how R12
 ended, what probes of R11's routed top found, the two trials of the top's
-ECO on a copy of R11's build, and release run R14 of commit da14a51, with
-the views check that failed in it.
+ECO on a copy of R11's build, release run R14 of commit da14a51 with the
+views check that failed in it, and trial T9 of the mended check's ECO.
 
 1. The End of R12
 =================
@@ -259,13 +259,32 @@ copy of R14's tile database and views passed all 15 items:
 The own check that R14 ran still failed, and no release run of commit
 9cefcd1 has been made.
 
-6. Not Run or Unmet
+6. Trial T9
+===========
+
+T9 ran the top's ECO of commit c67fe8d, which holds 9cefcd1's setup
+allowance, on a copy of R14's build up to the ECO, on 8 threads, from
+11:02:37 to 11:51:53. Its rounds read as R14's, with the setup allowance
+in force:
+
+::
+
+   [INFO FLW-0992] eco_tile_allowance: 16 tile clock pins take 28.0 ps of hold uncertainty (8.0 ps of the clock's and 20.0 ps of allowance) and 58.0 ps of setup uncertainty (28.0 and 30.0); the worst hold of 2464 timed tile inputs at FF is 17.4 ps on the view, -2.6 ps with the allowance, and their worst setup at SS 158.1 ps, 128.1 ps with it.
+   [INFO FLW-0965] Hold 5.428185700414122 ps at every corner meets 5 ps with no slew or capacitance miss and setup 24.61186819744449 ps, so this round changes nothing.
+
+Its final netlist and DEF equal R14's byte for byte (the DEF without its
+comment lines), and its GDS equals R14's in every record but the dates of
+the library and of each structure. T9 is not a release run: it started
+from R14's routed top, and it was not signed off.
+
+7. Not Run or Unmet
 ===================
 
 * R14's views check failed its setup derate-gap items at SS and TT
   against the 20 ps bound of commit 240854e (section 5.3). The bound and
   the ECO's setup allowance of commit 9cefcd1 were not built into a
-  release run; the check at that commit passes on R14's tile.
+  release run; the check at that commit passes on R14's tile, and the ECO
+  at that commit gives R14's layout again on R14's routed top (T9).
 * ``eco_tile_clock.tcl`` judges a move with the moved wire left out, and
   nothing but the flat check's capture items bounds how far a move may
   put a tile's ring_clk pin after its clk pin; ``eco_ring_clock.tcl``

@@ -34,8 +34,9 @@ func, shift and capture. The views check failed its setup items at SS
 (25.17 ps) and TT (21.50 ps), against the 20 ps bound that commit 240854e
 had given both its hold and its setup items. Commit 9cefcd1 gives setup a
 bound of its own (30 ps) and the top's ECO a 30 ps setup allowance at the
-tile inputs to match; the views check at 9cefcd1 passes on R14's tile, but
-no release run of 9cefcd1 has been made. The hand-off of 33 files was
+tile inputs to match; the views check at 9cefcd1 passes on R14's tile, and
+that ECO gives R14's layout again on R14's routed top (trial T9), but no
+release run of 9cefcd1 has been made. The hand-off of 33 files was
 collected from R14, and its manifest is marked dirty, because sign-off's
 `--record` rewrote `runs/signoff.csv` in the clone during the run.
 
@@ -47,8 +48,8 @@ tile 1 (`runs/release_r11.rst`). The figures below are R10's and R14's.
 
 Release 1.2 (ECO 1 on release 1.1's databases) passed sign-off on trial run
 X1 only and had no release run; release 1.3 carries its function in the RTL
-instead. CI passes (9 of 9 on a clean clone of da14a51, the commit of R14, in
-10 min 36 s beside R14).
+instead. CI passes (9 of 9 on clean clones of da14a51, the commit of R14, in
+10 min 36 s beside R14, and of c67fe8d in 10 min 37 s).
 
 ## Targets and measured figures
 
@@ -91,7 +92,7 @@ trial X1 in `runs/eco1_x1.rst` and its vectors in `runs/eco1_vectors.rst`,
 runs R7 and R8 of release 1.3 in `runs/release_r8.rst`, runs R9, T5
 and R10 in `runs/release_r10.rst`, the tile's area trace with trials A0 to
 A9 in `runs/rqu_tile_area.rst`, runs R11, T6 and R12 in
-`runs/release_r11.rst`, and the end of R12, trials T7 and T8 and run R14 in
+`runs/release_r11.rst`, and the end of R12, trials T7 to T9 and run R14 in
 `runs/release_r14.rst`. Every run is
 listed in `runs/runs.csv`, and the figures that sign-off records in
 `runs/signoff.csv`.
@@ -214,9 +215,9 @@ its own settings changes.
   (21.50 ps), against the 20 ps bound that commit 240854e gave both items.
   Commit 9cefcd1 gives setup its own 30 ps bound and the top's ECO a
   matching 30 ps setup allowance at the tile inputs. The check at 9cefcd1
-  passes on R14's tile, and in each of R14's ECO states the tile inputs had
-  at least 127.0 ps of setup on the views, so the allowance would repair
-  nothing there; but no release run of 9cefcd1 has been made.
+  passes on R14's tile, and the ECO at c67fe8d, run on R14's routed top
+  (trial T9), gives R14's netlist and DEF byte for byte; but no release run
+  of 9cefcd1 has been made.
 - The top's tree feeds the clk pins of tiles 1 and 7 from one leaf buffer
   110 um from each. The ECO mends tile 1 by moving its pin buffer up the
   tree; the tree stage is unchanged. `flow/rqu_top/eco_tile_clock.tcl`
