@@ -267,8 +267,7 @@ their source latency to 0, so that each arc starts at the clock port.
   apply to the view's delay arcs, so the clock-to-output arcs are derated
   there as they would be in the tile, but not to its setup and hold
   constraints. At the tile's inputs the view therefore leaves out 5% of the
-  tile's clock latency and input path. On R3's tile this is at most 10.5 ps
-  of hold at FF and 23.4 ps of setup at SS.
+  tile's clock latency and input path.
 
 ``make view-check`` times every data input of the routed tile from an ideal
 launch at its clock port, with the derates and without them, and compares
@@ -276,23 +275,21 @@ each setup and hold arc of the three views with it: every arc must give the
 nominal figure within 0.5 ps, and the derated figure may exceed the view by
 at most the allowance that the top's ECO adds at the tile inputs: 20 ps of
 hold (``TOP_TILE_HOLD_GAP_PS``) and 30 ps of setup
-(``TOP_TILE_SETUP_GAP_PS``). On the tile of runs R11 and R14 the widest
+(``TOP_TILE_SETUP_GAP_PS``). On the tile of release run R15 the widest
 gaps are 18.2 ps of hold and 25.2 ps of setup, both at SS.
 
 While the top's ECO repairs, the uncertainty at the tiles' clock pins is
 the clock's (8 ps of hold, 28 ps of setup) plus those allowances
-(``flow/rqu_top/eco_tile_allowance.tcl``; the setup allowance from commit
-9cefcd1, after run R14), so that repair and the test that
+(``flow/rqu_top/eco_tile_allowance.tcl``), so that repair and the test that
 ends the ECO loop give every tile input the flow's margins with the
 derates. The script reads the clock's own uncertainty back from the slack
 at the tile inputs, checks that each input then loses exactly the
 allowances, and takes them off before the SDC is written; sign-off's
-constraints do not have them. In R11, without them, the ECO left the tile
-inputs at 6.0 ps of hold at FF at worst on the views, and flat timing read
--1.9 ps from the drain port into ``drn_data[90]`` of tile 1. The ECO stage
-also delays each tile scan input whose hold at FF on the view is under
-40 ps, and the flat timing check times every tile input with the derates
-after the ECO.
+constraints do not have them. The ECO stage also delays each tile scan
+input whose hold at FF on the view is under 40 ps, and the flat timing
+check times every tile input with the derates after the ECO. In R15 the
+flat check reads 44.1 ps of hold at FF from the drain port into the
+tiles.
 
 7. Crossings and Asynchronous Inputs
 ====================================

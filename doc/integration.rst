@@ -26,18 +26,13 @@ Interface), budgets and exceptions in the constraints document (RQU
 Requantization Unit: Constraints), and the grid in the power grid note (RQU
 Requantization Unit: Power Grid).
 
-The hand-off is that of release run R14 of release 1.3
-(``runs/release_r14.rst``), one ``make signoff RUN=R14`` at commit da14a51
-from an empty build folder. Its manifest names run R14 and that commit,
-and lists ``runs/signoff.csv``, which sign-off's ``--record`` rewrote during
-the run, as the only changed file. In R14 both levels give SIGNOFF PASS,
+The hand-off is that of release run R15 of release 1.3
+(``runs/release_r15.rst``), one ``make signoff RUN=R15`` at commit 7a3cac1
+from an empty build folder. Its manifest names run R15 and that commit,
+with no changed file. In R15 both levels give SIGNOFF PASS,
 with ``--record`` and with ``--release``, the tile is 62.05% full, and
-every own check passes but the views check's setup items, whose bound was
-20 ps at that commit (section 7.2). Figures marked R14 are from that run.
-The other figures are from release run R10 (commit 80b326f,
-``runs/release_r10.rst``), whose tile was 65.26% full and had a larger
-clock tree, and were not measured again on R14. Figures that rest on the
-tile's abstract or timing model are marked as estimates.
+every own check passes. Every figure in this note is from R15. Figures
+that rest on the tile's abstract or timing model are marked as estimates.
 
 2. Clocks
 =========
@@ -60,8 +55,8 @@ Clock port    Period  Pin edge   Mode   Source and path inside
 
 In test, the top brings ``scan_clk`` to the ``clk`` and ``ring_clk`` pins
 of each tile within 60 ps of each other (constraints document, section 3.2).
-The flat check of run R14 measured +28.9 ps at most (tile 3, SS, with
-``clk`` later than ``ring_clk``) and -7.5 ps at least (tile 0, SS).
+The flat check measured +28.9 ps at most (tile 3, SS, with ``clk`` later
+than ``ring_clk``) and -7.5 ps at least (tile 0, SS).
 
 3. Resets
 =========
@@ -106,15 +101,15 @@ Ports                                Edge   Clock     Outside (ps)  Port registe
 ``test_mode``, ``scan_en``           east   static    --            clock muxes and clock gates
 ===================================  =====  ========  ============  ==================================================
 
-The pins were placed on 2,051 south, 529 north, 69 west and 75 east
-positions in the R10 top floorplan. Outputs are timed with a 10 fF load. Run
-R10 meets every budget at SS, TT and FF in ``func`` and ``shift``, with a
-worst setup of +25.0 ps (SS, func) and a worst hold of +5.4 ps (FF, func
-and shift) at the top. The port registers' clock skew is within the port
-bound, at 31.7 ps of 47.2 ps on ``clk`` at SS. These figures time the tiles by their
-Liberty views, so they are estimates for paths that end inside a tile. The
-flat check of the same databases passes every stage-1 to tile path, with
-hold at +52.7 ps (FF) and setup at +122.4 ps (SS).
+The pins are placed on 2,051 south, 529 north, 69 west and 75 east
+positions. Outputs are timed with a 10 fF load. Sign-off meets every budget
+at SS, TT and FF in ``func`` and ``shift``, with a worst setup of +24.3 ps
+(SS, func, ``scan_out[29]`` from tile 7) and a worst hold of +5.4 ps (FF,
+func and shift) at the top. The port registers' clock skew is within the
+port bound, at 26.0 ps of 47.2 ps on ``clk`` at SS. These figures time the
+tiles by their Liberty views, so they are estimates for paths that end
+inside a tile. The flat check of the same databases passes every stage-1
+to tile path, with hold at +44.1 ps (FF) and setup at +249.1 ps (SS).
 
 5. Scan Chains
 ==============
@@ -122,7 +117,7 @@ hold at +52.7 ps (FF) and setup at +122.4 ps (SS).
 Every chain shifts on ``scan_clk`` in ``shift`` mode, with ``test_mode`` and
 ``scan_en`` at 1. In ``func`` the chain ports are timed against the clock of
 the chain's registers. The chains and their lengths are listed in the
-following table, as ``scripts/scan_shift.py`` traced them in the R10 netlists
+following table, as ``scripts/scan_shift.py`` traced them in the final netlists
 (``build/checks/scan_top/shift_scan_clk.log`` and
 ``build/checks/scan_tile``). ASAP7's scan flip-flop has only an inverted
 output, so a chain with an odd number of inversions returns its data
@@ -149,18 +144,18 @@ The block has one supply pair, VDD and VSS, at 0.7 V in the TT corner
 where its IR drop is signed off. The package must place the bump
 checkerboard of the specification, section 8, on the block's own origin:
 bump (i, j) at (22.5 + 45i, 22.5 + 45j) um, VDD where i + j is even. On the
-R10 die of 222.480 x 292.140 um this gives 5 x 6 bumps, 15 of each net, and
+die of 222.480 x 292.140 um this gives 5 x 6 bumps, 15 of each net, and
 the block is fed at 240 points per net on its M9 straps under the bumps'
 16 um landings (power grid note, section 2). M8 and M9 carry only power,
 so chip routing must not use them over the block.
 
 Each tile's supply pins are its M6 strap areas under the top's M7 straps,
-372 VDD and 341 VSS pin shapes in run R10 (specification, section 8.5). The
-run R10 drops are 0.1266% (VDD) and 0.1394% (VSS) in the tile and 1.0681%
-and 1.5590% at the top. The top figures see each tile only through its pins
-and its own run's power, so they are estimates inside the tile area. Their
-sums at 1.25 times the workload's power, 1.4933% and 2.1230%, lie under the
-3% limit (power grid note, section 3).
+372 VDD and 341 VSS pin shapes (specification, section 8.5). Sign-off's
+drops are 0.084% (VDD) and 0.096% (VSS) in the tile and 1.014% and 1.604%
+at the top. The top figures see each tile only through its pins and its
+own run's power, so they are estimates inside the tile area. Their sums at
+1.25 times the workload's power, 1.373% and 2.124%, lie under the 3% limit
+(power grid note, section 3).
 
 7. Views and Corners
 ====================
@@ -212,10 +207,10 @@ analysis, derate, uncertainty, exception, driving cell and load.
 
 Sign-off times each corner in a session of its own, and the register
 nearest the mean differs between the three corners for every clock of the
-tile. In run R10 the reference pins of the SS files arrive up to 3.86 ps
-(``ring_clk`` in ``func``) and 0.61 ps (``scan_clk`` in ``shift``) away from
-those of FF and TT. Timing FF and TT with the SS file would move the tile's
-port slacks by as much, so each corner must be timed with its own file.
+tile: in ``func`` the SS, FF and TT files name three different registers
+for ``clk`` and three for ``ring_clk``. Timing FF and TT with the SS file
+would move the tile's port slacks by the difference of their arrivals, so
+each corner must be timed with its own file.
 
 A reader needs the level's netlist, the ASAP7 Liberty files of the corner,
 for ``rqu_top`` also the tile's view of that corner, and the level's SPEF of
@@ -233,23 +228,22 @@ compared port by port with a session of the project's mode file. At the top
 that session can pick another reference pin than sign-off, because in plain
 ``sta`` the helper counts each tile's clock pin among the registers whose
 mean arrival it takes, so there the files are held to sign-off's figures and
-pins alone. In run R10 it does so at every mode and corner but ``shift`` at
-SS. On the databases of run R10 the tile's files agree with sign-off's
-figures within 0.04 ps, the rounding of its report, and with the project
-session in all 423 port slacks to 0.001 ps. The top's files agree with
-sign-off's figures within 0.05 ps and name sign-off's reference pins at both
-modes and three corners. The worst port slacks of the tile's files in run
-R10 are given in the following table in ps.
+pins alone. The tile's files agree with sign-off's figures within 0.05 ps,
+the rounding of its report, and with the project session in all 423 port
+slacks to 0.001 ps. The top's files agree with sign-off's figures within
+0.05 ps and name sign-off's reference pins at both modes and three corners.
+The worst port slacks of the tile's files are given in the following table
+in ps.
 
 ============  ===========  ==========  ============  ===========
 Mode, corner  Input setup  Input hold  Output setup  Output hold
 ============  ===========  ==========  ============  ===========
-func, SS      15.814       33.023      61.684        94.186
-func, FF      153.355      11.899      178.862       45.013
-func, TT      104.671      21.072      139.759       63.281
-shift, SS     7504.207     30.169      7847.889      77.609
-shift, FF     7719.720     10.418      7911.794      32.942
-shift, TT     7646.912     19.575      7888.262      48.971
+func, SS      17.373       18.945      62.534        88.363
+func, FF      157.862      5.332       183.001       40.386
+func, TT      108.068      12.073      141.737       58.029
+shift, SS     7618.096     22.725      7851.989      74.810
+shift, FF     7779.573     6.347       7912.377      33.327
+shift, TT     7726.766     12.018      7889.954      48.364
 ============  ===========  ==========  ============  ===========
 
 7.2 Timing of the Top
@@ -265,7 +259,7 @@ The tile views are written from the tile database after its hold ECO, the
 database that its GDS and netlist come from, one corner a session. The view
 script reads the tile's extraction back into the timer before it writes
 them, and ``make view-check`` compares them arc by arc with the tile's own
-timing. The hand-off of run R14 takes them with no reason in its manifest.
+timing. The hand-off takes them with no reason in its manifest.
 
 The views are nominal: they leave out the derates, and a top derates their
 delay arcs but not their setup and hold constraints. Where a chip times the
@@ -274,7 +268,7 @@ tile's clock latency and input path optimistic, the gap that
 ``make view-check`` prints for each corner; keep that much margin at the
 tile inputs, or time the tile flat. ``rqu_top`` does both: its ECO stage
 repairs every tile input to its margins plus an allowance for the derates
-(20 ps of hold, and 30 ps of setup from commit 9cefcd1, after R14), which
-``make view-check`` bounds, and
+(20 ps of hold and 30 ps of setup), which ``make view-check`` bounds, and
 delays every tile scan input whose hold at FF is under 40 ps; the flat
-timing check times every tile input with the derates.
+timing check times every tile input with the derates. On R15's tile the
+widest gaps are 18.2 ps of hold and 25.2 ps of setup, both at SS.

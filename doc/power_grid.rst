@@ -11,8 +11,8 @@ RQU Requantization Unit: Power Grid
 =========
 
 The grid is fed only from the package bumps, through the top's M9 and M8 mesh and M7 straps, which
-land on the M6 straps of the tiles and the spine. Every figure here is of release 1.1, from its
-release run R6 at commit bf1cb71 (``runs/release_r6.rst``). The grid is derived and counted in
+land on the M6 straps of the tiles and the spine. Every figure here is of release 1.3, from its
+release run R15 at commit 7a3cac1 (``runs/release_r15.rst``). The grid is derived and counted in
 the specification, section 8. Lengths are in um.
 
 2. Straps and Bumps
@@ -48,21 +48,19 @@ Bumps per net  15 VDD and 15 VSS (5 x 6 on a 222.480 x 292.140 die), 240 feed po
 
 The worst static drop of each rail at the workload's power (1.0x) is given in the following table
 in % of 0.7 V against its level's share of the limit, with the sum of the levels at 1.0x and 1.25x
-against the limit at each. Tile positions are in the tile's frame; the
-top's VDD point, the drain slice 0 clock buffer, is
-``clkbuf_1_0__f_u_drain_port/g_slice[0].slice_clk``; both top points lie in
-the stage-1 band. The top sees a tile only through
+against the limit at each. Tile positions are in the tile's frame; both
+top points lie in the stage-1 band. The top sees a tile only through
 its pins, so the top's drops are estimates over the tiles.
 
 =====  ====  ======  =====  ======  ============================  ==============  ========  ======
 Level  Rail  1.0x    mV     1.25x   Worst point                   At (x, y)       Limit     Margin
 =====  ====  ======  =====  ======  ============================  ==============  ========  ======
-tile   VDD   0.1319  0.923          ``clkbuf_1_1__f_stage7_clk``  34.452, 49.950  0.4       0.268
-tile   VSS   0.1469  1.030          ``clkbuf_1_1__f_stage4_clk``  34.074, 50.220  0.4       0.253
-top    VDD   0.9691  6.78           drain slice 0 clock buffer    77.652, 6.750   2.0       1.031
-top    VSS   1.6030  11.2           ``u_drain_port/_2561_``       101.439, 3.240  2.0       0.397
-sum    VDD   1.1010  7.703  1.3762  pass (``scripts/ir_sum.py``)                  2.4, 3.0
-sum    VSS   1.7499  12.23  2.1873  pass (``scripts/ir_sum.py``)                  2.4, 3.0
+tile   VDD   0.0840  0.588          ``clkbuf_2_2_0_stage6_clk``   18.306, 48.870  0.4       0.316
+tile   VSS   0.0959  0.671          ``clkbuf_2_3_0_stage6_clk``   41.418, 52.920  0.4       0.304
+top    VDD   1.0141  7.10           ``u_drain_port/_2926_``       98.469, 13.770  2.0       0.986
+top    VSS   1.6036  11.2           ``u_drain_port/_2843_``       101.655, 14.04  2.0       0.396
+sum    VDD   1.0981  7.688  1.3726  pass (``scripts/ir_sum.py``)                  2.4, 3.0
+sum    VSS   1.6995  11.87  2.1243  pass (``scripts/ir_sum.py``)                  2.4, 3.0
 =====  ====  ======  =====  ======  ============================  ==============  ========  ======
 
 The power of each level in ``func`` at TT, over the drain window of the workload ``test=workload``,
@@ -71,6 +69,6 @@ is given in the following table.
 =====  ==========  ===============  ======================================  =======================
 Level  Power (mW)  Tiles, own (mW)  Window (ns)                             Annotated pins
 =====  ==========  ===============  ======================================  =======================
-tile   13.83                        411.62 to 1376.31 of the run's 1421.1   100% of 65,926
-top    134.27      110.65, 23.62    same as the tile                        100% of 44,264
+tile   12.45                        411.62 to 1376.31 of the run's 1421.1   100% of 69,556
+top    123.24      99.63, 23.62     same as the tile                        100% of 44,640
 =====  ==========  ===============  ======================================  =======================

@@ -707,18 +707,20 @@ view, against the spine registers. Where the tree still reaches a tile's
 clk pin so late that the tile's data inputs miss the hold margin before
 repair, the top's ECO moves the buffer at that pin one stage up the tree,
 while the tile's outputs keep their hold and its inputs their setup; in
-run R14 this moves tile 1's buffer, which the tree fed 110 um from its
-leaf buffer. The tile's tree is built from BUFx4f to
-BUFx12f, with BUFx6f leaf buffers, a BUFx12f root and no dummy loads. At
-its tree stage in run R11 the sink latencies at SS are 147 to 191 ps.
+release run R15 this moves tile 1's buffer, which the tree fed 110 um from
+its leaf buffer. The tile's tree is built from BUFx4f to BUFx12f, with
+BUFx6f leaf buffers, a BUFx12f root and no dummy loads. At its tree stage
+in R15 the ``clk`` sink latencies at SS run from 143.0 ps (the earliest,
+with the early derate) to 191.2 ps (the latest).
 
 Hold inside the tile is repaired to 3 ps at the tree stage and to 2 ps
 after routing, on sign-off's extraction. The flat top reads the hold inside
-each tile within 0.1 ps of the tile's own figure (run R10), so the tile
-keeps no allowance for the top inside. Paths into the tile's inputs are
-repaired at the top on the tile's view, with allowances of 20 ps of hold
-and 30 ps of setup (from commit 9cefcd1, after run R14) for the derates
-that the view leaves out, and the flat check times them with the derates. The port budgets of the tile and the
+each tile within 0.1 ps of the tile's own figure (R15: 2.1 ps in each of
+the eight tiles, as in the tile alone), so the tile keeps no allowance for
+the top inside. Paths into the tile's inputs are repaired at the top on the
+tile's view, with allowances of 20 ps of hold
+and 30 ps of setup for the derates that the view leaves out, and the flat
+check times them with the derates. The port budgets of the tile and the
 margins between the levels are derived in the constraints document (RQU
 Requantization Unit: Constraints).
 
@@ -767,8 +769,9 @@ this needs a core of 4,473 um2. The core side is rounded up to 248 rows of
 The outline is held at that side: the sign-off limit of the tile's die area
 is 4,778 um2, which is this outline. ``scripts/floorplan_check.tcl`` holds
 the final tile to 62 +/- 1%. Release 1.3's RTL (section 11) has 2,496
-flip-flops against 2,366, and its routed tile (runs R11 and R14) has 2,782.3 um2 of
-placed cells with the taps, 62.05% of the core.
+flip-flops against 2,366, and its routed tile (release run R15, commit
+7a3cac1) has 2,782.3 um2 of placed cells with the taps, 62.05% of the
+core.
 
 The mapping of the lane modules is not stable. ABC's result depends on the
 order of its input, so the same lane RTL maps to up to 8% more or less

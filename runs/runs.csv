@@ -86,3 +86,5 @@ T8-top,rqu_top,da14a51,eco signoff,24.3,,5.4,,,,,,R11's routed top through the E
 R14-tile,rqu_tile,da14a51,signoff,13.6,0.0,2.1,0,0,20423,2760.5,62.05,release run; tile equal to R11's; SIGNOFF PASS with --record (27) and --release (28); floorplan check passes; runs/release_r14.rst
 R14-top,rqu_top,da14a51,eco signoff,24.3,,5.4,0,0,14781,2225.7,,release run; ECO moved tile 1's clk pin buffer up the tree and settled in round 3 (as T8); SIGNOFF PASS with --record (29) and --release (30); flat check passes in func/shift/capture; views check fails its setup derate-gap items at SS and TT against 20 ps (bound split in 9cefcd1); runs/release_r14.rst
 T9-top,rqu_top,c67fe8d,eco,24.6,,5.4,,,,,,R14's routed top through the ECO of c67fe8d (30 ps setup allowance at the tile inputs) on 8 threads; same rounds as R14; final netlist and DEF equal R14's and GDS equal but for its dates; not signed off; runs/release_r14.rst
+R15-tile,rqu_tile,7a3cac1,signoff,13.6,0.0,2.1,0,0,20423,2760.5,62.05,release run; netlist and DEF equal R14's; SIGNOFF PASS with --record (27) and --release (28); every own check passes; runs/release_r15.rst
+R15-top,rqu_top,7a3cac1,eco signoff,24.3,,5.4,0,0,14781,2225.7,,release run; ECO moved tile 1's clk pin buffer up the tree and settled in round 3; netlist and DEF equal R14's; SIGNOFF PASS with --record (29) and --release (30); views check and flat check pass; hand-off clean; runs/release_r15.rst
