@@ -34,7 +34,7 @@ both have the commit fault of design review rows C1 and C2 (below).
 
 Release 1.2 (ECO 1 on release 1.1's databases) passed sign-off on trial run
 X1 only and had no release run; release 1.3 carries its function in the RTL
-instead. CI passes (9 of 9 on a clean clone of 7a3cac1, the commit of R15, in 8 min 40 s).
+instead. CI passes (9 of 9 on clean clones of 7a3cac1, the commit of R15, in 8 min 40 s, and of a383136, its record, in 9 min 9 s).
 
 ## Targets and measured figures
 
@@ -140,7 +140,7 @@ lane runs the model tests, the sequencer's tile-count wrap test, the
 four-state reset simulation, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, and the hand-off SDC
 comparison and the hand-off folder on their hand-written cases. It took
-8 min 40 s on this machine at commit 7a3cac1.
+9 min 9 s on this machine at commit a383136.
 The installed `signoff` command is required: it is the project's sign-off,
 and only SIGNOFF PASS is signed off. OpenROAD-flow-scripts (`$FLOW_HOME`),
 Yosys, OpenROAD, Verilator and Icarus Verilog are required as well, and
